@@ -124,6 +124,8 @@ An insert of address A with port P:
 - otherwise writes the lowest-numbered way whose entry at A's index is invalid;
 - otherwise is refused, counted in ``REFUSED_COUNT``, and sets interrupt cause ``refused``.
 
+Topologies in which one address is reachable through both wide ports are outside this specification, as SAS topologies have no loops. Such an address keeps the port of its latest insert.
+
 A delete of A with port P clears the way whose entry at A's index holds both A and P, and does nothing if none does. Inserts and deletes are made one at a time, in the order that discovery issues them. Every lookup sees a table state between two of them. A lookup whose OPEN has its last beat at the west pads at least 12 core cycles after an insert or delete completed (``STATUS.hash_busy`` low) sees its result.
 
 Route tables
@@ -166,7 +168,7 @@ The walk
 3. Each expander is asked with REPORT GENERAL for its number of phys (response byte 9), and then with DISCOVER for each of its phys in turn.
 4. From each DISCOVER response the walk takes the attached device type (byte 12, bits 6:4), the negotiated logical link rate (byte 13, bits 3:0) and the attached SAS address (bytes 24 to 31, byte 24 the most significant). A phy is attached when its link rate is 8 or more and its device type is 1, 2 or 3.
 5. An attached device is recorded unless its address is the expander's own SAS address, or the address of an expander already in the expander list. Devices whose NAA nibble is not 5 are ignored.
-6. Recording a device at wide port W: the walk searches W's route table for the address. If the entry is found, its found bit is set. If not, the address is written at the lowest route index whose entry is invalid, with valid and found set, and an insert (address, W) goes to the hash table. An expander is also put in the expander list, to be walked in turn.
+6. Recording a device at wide port W: the walk searches W's route table for the address. If the entry is found, its found bit is set. If not, the address is written at the lowest route index whose entry is invalid, with valid and found set, and an insert (address, W) goes to the hash table. An expander is also put in the expander list, to be walked in turn. Stale entries keep their indexes until the sweep, so a walk can run out of free indexes. A device that finds no invalid index, or an expander that finds the expander list (256 entries) full, is not recorded, is counted in ``REFUSED_COUNT`` and sets interrupt cause ``refused``. The next walk records it once the sweep has freed indexes.
 7. A response whose function result (byte 2) is not 0 is taken as an answer with nothing attached.
 
 When every expander in the list has been asked and every request answered, the walk completes and the sweep runs. The sweep clears every valid route entry whose found bit is clear, and deletes that address with that wide port from the hash table. A walk that ends with a request still unanswered after its retries does no sweep, sets interrupt cause ``walk_incomplete`` and leaves the tables as they are.
@@ -189,28 +191,28 @@ Registers
 
 SPI frames are mode 0 (``spi_sck`` low when idle, data sampled on the rising edge and changed on the falling edge), most significant bit first, framed by ``spi_csn`` low. A frame begins with a command byte: bit 7 is 1 for a read, and bits 6:0 are the register address. A write frame then carries 32 data bits. A read frame carries 8 dummy clocks and then 32 data bits on ``spi_miso``. Extra clocks are ignored, and a frame cut short has no effect. ``spi_miso`` is driven low outside the data bits.
 
-=========== =================== ===== ======================================================================
+=========== =================== ====== ======================================================================
 Address     Register            Access Contents
-=========== =================== ===== ======================================================================
-0x00        ``ID``              RO    0xCA3D_0E27
-0x01        ``CONTROL``         RW    see below; reset 0
-0x02        ``STATUS``          RO    see below
-0x03        ``IRQ_STATUS``      W1C   interrupt causes
-0x04        ``IRQ_ENABLE``      RW    reset 0
-0x05        ``OWN_ADDR_HI``     RW    own SAS address bits 63:32; reset 0
-0x06        ``OWN_ADDR_LO``     RW    own SAS address bits 31:0; reset 0
-0x07        ``SUBTRACTIVE``     RW    bit 8 enable, bits 4:0 subtractive phy; reset 0
-0x08        ``SMP_TIMEOUT``     RW    bits 19:0, core cycles; reset 0x10000 (557 us)
-0x09        ``PHY_UP``          RO    bit n: phy n attached
-0x0A        ``LOOKUP_COUNT``    RO    OPENs answered, wrapping
-0x0B        ``REFUSED_COUNT``   RO    refused inserts, wrapping
-0x0C        ``MALFORMED_COUNT`` RO    malformed messages dropped, wrapping
-0x0D        ``SMP_DROP_COUNT``  RO    SMP response chunks dropped, wrapping
-0x0E        ``WALK_COUNT``      RO    walks completed with their sweep, wrapping
-0x10        ``TABLE_SELECT``    RW    bits 19:16 table, bits 8:0 index; reset 0
-0x11        ``TABLE_DATA_HI``   RO    bits 63:32 of the selected word, read afresh
-0x12        ``TABLE_DATA_LO``   RO    bits 31:0 of the word read by the last ``TABLE_DATA_HI`` read
-=========== =================== ===== ======================================================================
+=========== =================== ====== ======================================================================
+0x00        ``ID``              RO     0xCA3D_0E27
+0x01        ``CONTROL``         RW     see below; reset 0
+0x02        ``STATUS``          RO     see below
+0x03        ``IRQ_STATUS``      W1C    interrupt causes
+0x04        ``IRQ_ENABLE``      RW     reset 0
+0x05        ``OWN_ADDR_HI``     RW     own SAS address bits 63:32; reset 0
+0x06        ``OWN_ADDR_LO``     RW     own SAS address bits 31:0; reset 0
+0x07        ``SUBTRACTIVE``     RW     bit 8 enable, bits 4:0 subtractive phy; reset 0
+0x08        ``SMP_TIMEOUT``     RW     bits 19:0, core cycles; reset 0x10000 (557 us)
+0x09        ``PHY_UP``          RO     bit n: phy n attached
+0x0A        ``LOOKUP_COUNT``    RO     OPENs answered, wrapping
+0x0B        ``REFUSED_COUNT``   RO     refused inserts and unrecorded devices, wrapping
+0x0C        ``MALFORMED_COUNT`` RO     malformed messages dropped, wrapping
+0x0D        ``SMP_DROP_COUNT``  RO     SMP response chunks dropped, wrapping
+0x0E        ``WALK_COUNT``      RO     walks completed with their sweep, wrapping
+0x10        ``TABLE_SELECT``    RW     bits 19:16 table, bits 8:0 index; reset 0
+0x11        ``TABLE_DATA_HI``   RO     bits 63:32 of the selected word, read afresh
+0x12        ``TABLE_DATA_LO``   RO     bits 31:0 of the word read by the last ``TABLE_DATA_HI`` read
+=========== =================== ====== ======================================================================
 
 Reads of other addresses return 0, and writes to them and to read-only registers are ignored. The counters are cleared by the chip reset only.
 

@@ -1,0 +1,383 @@
+Cardamom-ERT specification
+==========================
+
+Cardamom-ERT is the route-table engine of a SAS drive-shelf expander. It sits between the link-layer device on the west side of the board and the connection manager on the east side. Every OPEN that the link layer receives is looked up here and answered on the east bus with a one-beat decision. Behind the lookups, a discovery engine walks the expanders attached to the 8 table-routing phys and keeps the route tables and the hash table current.
+
+The chip is one flat level in IHP SG13G2: a 67-pad ring around a core of about 32,000 cells and nine single-port SRAMs, clocked at 117.5 MHz (8.51 ns). We harden no partition. Each unit exists once, and a partition boundary would only cut across the lookup path. What is seen at the pins and in the registers is fixed in the interface note (Cardamom-ERT interface), and this specification does not repeat its encodings.
+
+Figures marked as estimates come from hand calculation or from the SRAM and pad Liberty at the slow corner, not from a run. Measured figures replace them by the name of the run that gave them. The die outline below is provisional until RTL freeze, when it is fixed from the area measured after clock tree synthesis and repair.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 12 12 10
+
+   * - Unit
+     - Module
+     - Clock
+     - Memories
+     - Cells (est.)
+   * - West receive: input registers and message assembly
+     - ``link_rx``
+     - link
+     -
+     - 900
+   * - Message FIFO, 8 entries of 83 bits, Gray pointers
+     - ``msg_fifo``
+     - link, core
+     -
+     - 1,600
+   * - Dispatch by message type, lookup stage S0
+     - ``dispatch``
+     - core
+     -
+     - 800
+   * - Direct-attach table, 24 addresses and 24 comparators
+     - ``attach_table``
+     - core
+     -
+     - 5,500
+   * - Hash bank: way indexes, capture, compare, insert, delete, forwarding
+     - ``hash_bank``
+     - core
+     - 4 x 512x64
+     - 4,000
+   * - Merge of direct, table and subtractive results
+     - ``lookup_merge``
+     - core
+     -
+     - 400
+   * - East transmit: decision queue, SMP request queue, output registers
+     - ``east_tx``
+     - core, dec
+     -
+     - 1,500
+   * - Discovery engine and SMP slot table
+     - ``discovery``
+     - core
+     -
+     - 5,000
+   * - SMP response buffers, ``SMP_SLOTS`` x 64 bytes
+     - ``smp_buffer``
+     - core
+     -
+     - 5,000
+   * - Expander list
+     - ``expander_list``
+     - core
+     - 1 x 256x64
+     - 600
+   * - Route-table store, 8 phys x 256 route indexes
+     - ``route_store``
+     - core
+     - 4 x 512x64
+     - 1,500
+   * - SPI slave
+     - ``spi_slave``
+     - spi, core
+     -
+     - 800
+   * - Registers, counters and interrupt
+     - ``regfile``
+     - core
+     -
+     - 2,000
+   * - SRAM BIST and zero fill of all nine macros
+     - ``sram_bist``
+     - core
+     -
+     - 1,800
+   * - Clock muxes, divider and reset synchronizers
+     - ``clock_reset``
+     - all
+     -
+     - 300
+   * - Pad ring and core
+     - ``cardamom_chip``, ``ert_core``
+     -
+     -
+     -
+
+The cell estimates add up to about 31,700. Macros, clock gates and synchronizers sit behind wrappers: ``sram_512x64`` and ``sram_256x64`` (RM_IHPSG13_1P_512x64_c2_bm_bist and RM_IHPSG13_1P_256x64_c2_bm_bist, ``A_DLY`` tied high), ``clock_gate`` (sg13g2_slgcp_1), ``clock_mux``, ``sync_2ff`` and ``reset_sync``. SG13G2 has no enable flop, so wide register banks (attached addresses, SMP buffer words, FIFO entries) are written through clock gates rather than enable muxes.
+
+``SMP_SLOTS`` sets the size. Each slot holds one outstanding SMP request with its tag, timer and 64-byte response buffer, about 1,200 cells (estimate). We start with 4 and accept 2 to 6. After the first synthesis it is set to the value that brings the logic nearest 32,000 cells. Discovery time scales inversely with it and the lookup rate does not depend on it.
+
+Lookup pipeline
+---------------
+
+``link_rx`` assembles a whole message and writes it into ``msg_fifo`` as one entry at the edge that captures its last beat. The earlier beats come from the assembly register and the last beat straight from its input pad. The core sees the entry once the write pointer has passed a two-stage synchronizer, and from then on the lookup runs on the core clock.
+
+===== ========== ================================================================================
+Stage Core cycle Work
+===== ========== ================================================================================
+S0    c          FIFO read, type decode, lookup address and tag registered
+S1    c+1        one 9-bit index per way to the four SRAM address pins; all 64 address bits
+                 compared with the 24 attached addresses and ``OWN_ADDR``
+S2    c+2        SRAM read data captured beside each macro; direct match vector registered
+S3    c+3        tag compare per way (60 bits, valid, NAA nibble 5); forwarding select;
+                 lowest attached matching phy encoded
+S4    c+4        merge in the order own address, direct, table, subtractive, reject; decision
+                 registered
+E     c+5, c+6   decision taken by the east output register on ``dec_clk_q``
+===== ========== ================================================================================
+
+Each way has its own index, a different XOR fold of the 60 address bits (the fold is given in Cardamom-ERT interface, section Hash table). With one shared 9-bit index, 512 distinct addresses leave at least one full set in about 85% of tables. With a fold per way this falls to about 0.1% (estimate). An insert that still finds no free way is refused and counted.
+
+An SRAM read takes 6.4 ns at the slow corner, so the read data is registered beside the macro pins and compared in the next cycle. S1 carries the index folds, the address mux and about 650 um of wire to the macros, about 2 ns of the period (estimate). The hash bank accepts a lookup in any cycle in which the previous lookup started at least two cycles earlier, and a lookup always wins the macro port. Maintenance accesses (insert, delete, fill and SPI table reads) take the cycles that lookups leave, which is at least every other cycle. OPENs arrive at least 5 link cycles apart, which is still more than 4 core cycles after synchronizer jitter, so the two-cycle rule does not hold a lookup back.
+
+``dispatch`` takes one message from the FIFO in each core cycle and does not hold the FIFO head. The west bus has no flow control, and this keeps the FIFO from overflowing under back-to-back one-beat messages.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+Latency runs from the ``west_clk`` edge that launches the last beat of an OPEN onto the west pads to the ``east_clk`` edge at which the connection manager captures the decision at the east pads. The limit is 13 core periods with no SMP request on the east bus. We derive the worst case step by step.
+
+#. The last beat is captured one link period after its launch, 10.0 ns or 1.18 core cycles. The same edge writes the FIFO entry and advances the write pointer.
+#. The pointer passes the two-stage synchronizer in at most 2.0 core cycles. A first stage that goes metastable and misses the value simply takes the place of the wait for the next core edge, so the worst case is two periods and not three.
+#. S0 to S4 take 5.0 cycles, and the decision is registered at the end of S4.
+#. ``dec_clk_q`` rises on every other falling edge of ``core_clk``, so the decision waits 0.5 or 1.5 cycles for the east output register. The worst case is 1.5.
+#. The output register launches a quarter of the decision period after the forwarded edge, and the neighbour captures on the next ``east_clk`` rising edge, three quarters of 17.02 ns later, which is 1.5 core cycles.
+#. The link pad and link clock tree delay the capture in step 1, and the divider, the ``east_clk`` pad and its 10 pF load delay the capturing edge in step 5. Together they add about 7.2 ns, or 0.85 cycles (estimate).
+
+============================================================ ====================
+Step                                                         Core cycles, worst
+============================================================ ====================
+Launch of the last beat to its capture and the FIFO write    1.18
+Write pointer synchronizer                                   2.00
+S0 to S4                                                     5.00
+Wait for ``dec_clk_q``                                       1.50
+Output register to the capturing ``east_clk`` edge           1.50
+RTL total                                                    11.18
+Pads and clock trees at both ends (estimate)                 0.85
+Pad to pad (estimate)                                        12.03
+============================================================ ====================
+
+This leaves about one cycle against the limit. A separate west input stage would cost 1.18 cycles and a register stage for the cross-die wire one more, so we plan neither. The bench measures the RTL part in the sustained run over all phases of the two clocks, and a script of ours adds the pad and tree delays from the routed timing. A decision can wait behind at most one SMP request that has already started (5 beats, 10 core cycles), which the limit leaves out as contention.
+
+Table maintenance and ordering
+------------------------------
+
+A hash entry holds 60 address bits, a 3-bit wide port and a valid bit. A route entry holds 60 address bits, valid, disabled, the found bit and one zero bit. Each route-store macro holds the tables of two table-routing phys (256 indexes each), so one wide port's table lies in two macros. Its four phys always hold the same table and are written together.
+
+- Insert, delete and the found-bit passes are read-modify-write operations. The hash bank runs one operation at a time, so two inserts never pick the same free way.
+- An insert of an address that a way already holds at its index rewrites that way's port and never takes a second way. Otherwise it takes the lowest-numbered invalid way, or is refused, counted in ``REFUSED_COUNT`` and raised as cause ``refused``.
+- A delete carries the port and clears only a way whose address and port both match.
+- A lookup whose S1 falls after an operation's read, and before that operation's write is visible to the lookup's compare, matches each way's index against the pending operation and takes the pending entry in place of the way it replaces. A lookup therefore sees every operation whose read came before its own read. The hash bank model fixes how many cycles the pending record must be kept.
+- An operation completes some cycles before the pins can show it. The interface guarantees its effect for every OPEN whose last beat arrives 12 core cycles or more after ``STATUS.hash_busy`` falls.
+- After a chip reset, a core reset and a BIST run, all nine macros are zero-filled in parallel through their BIST ports. The fill writes 512 words per macro and ends within about 1,100 core cycles (estimate). Until ``STATUS.fill_done`` rises the hash bank gives no table hit, and its rise starts a walk.
+- BIST runs only while the core is held in reset, so the tables are not live during a march. It runs March C- with all-zero and all-one data over all nine macros in parallel, 10 operations on each of 512 words for each data pattern, about 10,000 core cycles.
+- SPI table reads wait for lookups and for at most one insert or delete. The 8 dummy clocks of a read frame give the core about 94 cycles (800 ns at 10 MHz) to fetch the word.
+
+After a completed walk and its sweep, the hash table holds one entry for each address of a valid route entry, with that entry's wide port, as long as no address is reachable through both wide ports.
+
+Discovery
+---------
+
+A walk finds every device reachable through each wide port and ends with the route tables and the hash table holding those devices. Lookups keep using the old entries throughout.
+
+A walk starts on the end of the zero fill, on a BROADCAST (CHANGE) from any phy, on a phy event that changes the link state, device type or attached address of a table-routing phy (0 to 7), and on a write to ``CONTROL.walk_start``. A start during a walk restarts it from the clearing pass. A start during a sweep sets a flag, and the walk begins when the sweep ends.
+
+- The walk first clears the found bit of every route entry, in one read-modify-write pass over the four route-store macros in parallel (512 reads and 512 writes, about 1,100 core cycles).
+- For each wide port it takes the attached expander from the lowest attached phy of the port with device type 2, and puts it in the expander list with its wide port.
+- Each listed expander is asked with REPORT GENERAL for its phy count and then with DISCOVER for each phy. The fields used, and the rule for what counts as attached, are in Cardamom-ERT interface, section The walk.
+- To record a device at wide port W, the walk reads W's table, one copy of it, from index 0 upwards. A hit sets the entry's found bit. Otherwise the address is written at the lowest route index whose entry was invalid, with valid and found set, in all four copies, and an insert (address, W) goes to the hash bank. The same pass finds both the hit and the lowest invalid index. Entries never move, so a device that stays in place keeps its index and its hash entry.
+- A search takes at most 256 reads. The route store is not on the lookup path, so it reads one word a cycle, and recording 512 addresses into full tables takes at most about 131,000 reads, 1.1 ms (estimate).
+- A device is not recorded when its address is the chip's SAS address (``OWN_ADDR``) or that of an expander already in the list, and a device whose NAA nibble is not 5 is ignored. A recorded expander also goes into the expander list and is walked in turn.
+- When every listed expander has been asked and every request answered, the walk completes and the sweep runs. The sweep clears each valid route entry whose found bit is clear and deletes its address with that wide port from the hash table. A replaced drive loses its hash entry this way, and a drive moved to the other wide port has already been inserted with its new port, so the delete of the old pair finds nothing to clear.
+- A walk that ends with a request still unanswered after its retries does no sweep, raises ``walk_incomplete`` and leaves the tables as they are.
+
+SMP exchange
+~~~~~~~~~~~~
+
+An SMP request is a 5-beat descriptor on the east bus: slot, walk bit, function, wide port, phy identifier and the target expander's address. The connection manager opens the connection through the named wide port, builds the SMP frame with its CRC and returns the response in chunks of up to 8 bytes, with ``final`` on the last chunk. A short or error response therefore completes its slot without a timeout.
+
+- Up to ``SMP_SLOTS`` requests are outstanding. A request is answered by a chunk with its slot, its walk bit and ``final`` set.
+- The walk bit flips at every walk start and restart.
+- The chunk number is 7 bits. Chunks 0 to 7 fill the 64-byte buffer. The data of chunk 8 and above is discarded, but its ``final`` flag is acted on.
+- A request with no final chunk after ``SMP_TIMEOUT`` core cycles times out and is sent again, at most twice, from a different slot when one is free.
+- A slot whose request timed out, or was outstanding at a restart or a core reset, is quarantined. It is reused only after its final chunk arrives, which is then dropped, or after a further ``SMP_TIMEOUT`` cycles. The slot table is cleared by the chip reset only, so the quarantine survives a core reset.
+- A chunk for a free or quarantined slot, or with a walk bit other than its slot's, is dropped and counted in ``SMP_DROP_COUNT``.
+
+Before the RTL of ``hash_bank`` and ``discovery`` is written, two Murphi models are checked with rumur at the smallest size at which requests collide. One covers the SMP exchange with the walk (slots, walk bit, timeouts, retries, quarantine, restarts, found bits and the sweep). The other follows the hash bank pipeline cycle by cycle with its tables, its forwarding and the lookup priority at the port. Their results and what they leave out are recorded under Verification.
+
+Clocks and modes
+----------------
+
+============== ======================================= ============ =============================================
+SDC clock      Source                                  Period       Use
+============== ======================================= ============ =============================================
+``core_clk``   port ``core_clk``                       8.51 ns      core, SRAMs, divider
+``link_clk``   port ``west_clk``                       10.0 ns      west input registers, assembly register, FIFO
+                                                                    write side; asynchronous
+``spi_clk``    port ``spi_sck``                        100 ns       SPI shift register; asynchronous, 10 MHz at
+                                                                    most, runs only in a frame
+``dec_clk``    divide-by-2 register on ``core_clk``    17.02 ns     forwarded clock
+               rising
+``dec_clk_q``  register on ``core_clk`` falling that   17.02 ns     east output registers
+               follows ``dec_clk``
+``east_clk``   generated on port ``east_clk`` from     17.02 ns     east bus budget
+               ``dec_clk``
+``scan_clk``   port ``core_clk`` in shift mode         40 ns        every register in shift mode
+============== ======================================= ============ =============================================
+
+Setup uncertainty is 3% of the core period (0.256 ns) on the core clock and on the clocks divided from it, since a divider adds no jitter. Every other clock takes 3% of its own period. Hold uncertainty is 50 ps on every clock. Clock and divider cells are instantiated in ``clock_reset``, and each generated clock is defined on the buffer that follows its register.
+
+There are two modes.
+
+- ``func``: every clock runs as above and ``test_mode`` is low.
+- ``shift`` (``test_mode`` and ``scan_en`` high): every register is clocked from the ``core_clk`` pad at 25 MHz. Test muxes replace ``west_clk`` and ``spi_sck``, and the divider is bypassed. Four chains enter on ``west_data[3:0]`` and leave on ``east_data[3:0]``. A chain that passes between two functional clock domains gets a lockup latch, and no chain ends on the first stage of a synchronizer. Every ``clock_gate`` has its test enable on ``scan_en``.
+
+Resets
+------
+
+Each reset is asserted asynchronously at the registers it clears and released through a ``reset_sync`` in each clock domain it reaches.
+
+============ ========================= =============================================================== ========================
+Reset        Source                    Clears                                                          Minimum length
+============ ========================= =============================================================== ========================
+Chip         ``rst_n`` pad             every domain, registers and counters included                   200 ns, clocks running
+Core         ``CONTROL.core_reset``    lookup pipeline, table control, discovery, east queue, FIFO,    bit set for 200 ns
+                                       attached state
+Link         ``CONTROL.link_reset``    ``link_rx``, FIFO, attached state                               bit set for 200 ns
+SPI frame    ``spi_csn`` high          SPI shift register and bit counter                              100 ns
+============ ========================= =============================================================== ========================
+
+The register file, the counters, ``OWN_ADDR``, ``SUBTRACTIVE``, ``SMP_TIMEOUT`` and the SMP slot table are cleared by the chip reset only. No port accepts a transfer while the logic behind it is in reset.
+
+Core reset alone
+  The bit takes effect at the next east message boundary, so an SMP request on the east bus is never cut. ``east_valid`` then stays low. The FIFO is cleared and ``link_rx`` drops every beat until the core is out of reset. Every phy is marked unattached, and outstanding SMP slots become quarantined. On release the zero fill runs, and a walk follows it.
+
+Link reset alone
+  ``link_rx`` and the FIFO are cleared and west beats are dropped. Every phy is marked unattached. Lookups already past S0 finish and get their decisions. Discovery continues, and any response lost meanwhile is handled by its timeout and retry.
+
+Either of them, alone or together
+  ``msg_fifo`` has a single reset, the OR of the link and core resets, asserted on both pointers together and released on each side through its own ``reset_sync``. The write side writes only after it has seen, through a synchronizer, that the read side is out of reset. A reset of one side therefore never replays or drops an entry. ``link_rx`` tracks message boundaries from the chip reset alone, and after a link or core reset it takes a header only after a beat with ``last`` or an idle cycle, so a message cut by the reset is dropped whole. Once ``STATUS.west_ready`` is 1 the link layer resends the phy event of every phy, and those that find an attached table-routing phy start a walk. With both resets the FIFO opens when the later of the two is released.
+
+Chip reset
+  Clears everything, including the register-bit resets themselves. The core leaves reset 3 core cycles after ``rst_n`` rises, the zero fill starts, and ``west_ready`` rises within 16 core cycles.
+
+SPI frame
+  Clears only the shift register and bit counter, so a frame cut short has no effect.
+
+In ``test_mode`` each domain's reset comes from the ``rst_n`` pad through a mux after its ``reset_sync``, and the register-bit resets and the ``spi_csn`` clear are gated off, so a shift cannot reset the core.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+Assertion needs no clock edge, so the lengths are set by what must happen while a reset is held.
+
+- Core reset: the bit may wait up to one SMP request (5 decision beats, 10 core cycles, 85.1 ns) for the east message boundary. ``link_rx`` then sees the reset through a two-stage synchronizer in the link domain, which takes up to 3 link periods (30 ns). That is 115.1 ns, and 200 ns leaves about 85 ns of margin.
+- Link reset: the core side sees it through a two-stage synchronizer within 3 core cycles (25.5 ns). We use the same 200 ns as for the core reset so that the bench drives one length. Either bit is set by one SPI write frame and cleared by another, and a frame of 40 bits lasts at least 4 us at 10 MHz, so software always meets the minimum.
+- Chip reset: the FIFO's two sides and the reset synchronizers pass reset state between the core and link clocks through two-stage synchronizers, so both clocks must run during the reset. The slowest of those takes 3 link periods (30 ns), and 200 ns (23 core and 20 link periods) covers it with margin.
+- SPI frame: 100 ns is one period at the highest SPI clock. The core takes the end of a write frame through a synchronizer in 3 core cycles (25.5 ns), well before the next frame can shift in a new command.
+
+Floorplan
+---------
+
+The west and east pad rows set the die height, and utilization sets its width. The die is taller than wide.
+
+Die height
+  Each row holds 25 pads at a 90 um pitch (80 um pad cell and a 10 um filler, which keeps the bond pads 20 um apart). Seal ring and bond pads take 140 um and the pad cells 180 um at each end. The height is 2 x (140 + 180) + 25 x 90 = 2890 um.
+
+Core height
+  The core is inset 35 um from the pad ring for the core ring, so it is 2890 - 640 - 70 = 2180 um tall.
+
+SRAMs
+  A 512x64 macro is 784.48 x 191.34 um and a 256x64 macro 784.48 x 118.78 um. With 10 um halos they take 804.48 x 211.34 um and 804.48 x 138.78 um. The nine macros with halos cover 8 x 170,019 + 111,646 = 1.472 mm2.
+
+Column
+  The nine macros form one column. Only R0 and MX are used, so Metal5 (horizontal) crosses every macro from west to east. Pins lie on the south edge in R0 and on the north edge in MX, so macros face each other in pairs across a pin channel and meet back to back across their halos only. From south to north the column holds a route-store pair, the two hash pairs, the second route-store pair and the expander list, whose pins face north.
+
+Channels
+  Each channel holds the capture registers, compare, write registers and BIST compare of its two macros. A route-store pair needs about 17,000 um2 of cells (estimate). A 46 um channel holds 12 rows of 3.78 um, 12 x 3.78 x 784.48 = 35,600 um2, so it is about half full before repair. The hash channels also carry the tag compare and forwarding and are 60 um wide, which holds 15 rows (44,500 um2).
+
+Column height
+  Macros 8 x 191.34 + 118.78 = 1649.5 um, halos 9 x 20 = 180 um, channels 2 x 60 + 2 x 46 = 212 um, together 2041.5 um. The 60 um clock band below the column brings the stack to 2101.5 um and leaves 78.5 um at the north end of the 2180 um core for the expander list's pin band.
+
+Core width
+  The netlist is about 0.75 mm2 (estimate), of which the 7,500 to 8,000 scan flops take two thirds. The clock tree, hold buffers and repair add 15 to 20%, so the placed cells come to about 0.87 mm2 (estimate). At 54% utilization the free area must be 0.87 / 0.54 = 1.611 mm2. With the macros and halos the core is 1.611 + 1.472 = 3.083 mm2, and 3.083 mm2 / 2180 um gives a core width of about 1415 um.
+
+Die width
+  1415 + 70 + 640 = 2125 um, against a height of 2890 um.
+
+With the clock band at the bottom of the core, the hash channels lie at 740 to 800 um and 1223 to 1283 um inside the core, 1095 to 1155 um and 1578 to 1638 um from the south edge of the die. The pad map places the west and east data pads across those heights, with each clock pad in the middle of its data group and the IO supply pairs spread among the signals.
+
+The 610 um of core width beside the column form two strips. The west strip carries about two thirds of the logic and is about 405 um wide (estimate), the east strip about 205 um.
+
+- West strip: ``link_rx`` and ``msg_fifo`` at the west data pads, ``dispatch`` and ``attach_table`` at the west mouths of the hash channels, ``discovery`` and ``smp_buffer`` above and below them.
+- East strip: ``lookup_merge`` at the east mouths of the hash channels, ``east_tx`` with the divider at the east data pads, and ``route_store`` control, ``regfile`` and ``sram_bist``.
+- ``spi_slave`` sits at the north pads and the clock entry at the south pad, where the 60 um band below the column carries the clock trunk to both strips.
+
+Signals route on Metal1 to Metal5, with only Metal5 over the SRAMs.
+
+Power grid
+----------
+
+- The core ring runs on TopMetal1 and TopMetal2 and joins the four core supply pairs, one on each side.
+- TopMetal1 and TopMetal2 stripes cross the core, and the standard cells take their supply from Metal1 rails.
+- Each SRAM gets Metal5 straps down to its Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``). The straps take at most one Metal5 track in ten over a macro, which leaves Metal5 for the signals that cross the column.
+- The static drop is held to 3% on each rail at the power of the sustained run, fed from the pads. The chip is one level, so the whole 3% is ours.
+- The grid and the pad connections stay within the DC current limits of the technology LEF.
+
+The stripe pitch is chosen from the first IR run and recorded with it.
+
+Clock tree
+----------
+
+The core tree is built from a planned trunk. The ``core_clk`` pad sits in the middle of the south side and drives a root buffer in the south band, the trunk runs along the band to both strips, and branches enter the channels from their mouths. Insertion delay from the pad must be 3.5 ns or less at the slow corner.
+
+The SRAM clock pins are tapped about 0.7 ns ahead of the registers beside them.
+
+- Hold: an SRAM data input needs about 1.0 ns of hold after its clock, while a flop changes its output 0.43 ns after its clock. With balanced clocks every written input would miss hold by about 0.6 ns at the slow corner. Tapping the macro clock 0.7 ns early turns this into about +0.13 ns, or +0.08 ns after the 50 ps hold uncertainty (estimate), without hold buffers on the data, mask, address and control inputs of all nine macros.
+- Read path: the macro gives its data 6.55 ns after its clock at channel loads, 6.9 ns with OCV. Clocked 0.7 ns early, the data reaches the capture register 6.2 ns after that register's clock, which leaves 8.51 - 0.256 - 6.2 = 2.05 ns before the register's setup and the wire, about 1.7 ns after them (estimate).
+- The inputs of the macros lose the same 0.7 ns. S1 needs about 2 ns of its period, so this is affordable.
+
+``link_clk`` reaches only the west input registers, the assembly register and the FIFO storage, so its tree stays small for the 1.0 ns minimum input delay. The divider, ``dec_clk_q`` and the east output registers are placed together beside the east pads. The SPI clock drives only the shift register and bit counter at the north pads.
+
+Port timing
+-----------
+
+East bus
+~~~~~~~~
+
+The east outputs carry an output delay of 7.5 ns max and -1.5 ns min against ``east_clk`` at its pad, into 10 pF. For a data edge this is a window from 1.5 ns to 17.02 - 7.5 = 9.52 ns after the ``east_clk`` edge.
+
+- A launch on the forwarded edge puts the data edge near 0 ns and breaks the 1.5 ns hold.
+- A launch on the opposite edge, at 8.51 ns, leaves 1.0 ns to 9.52 ns, and the pad derates at 10 pF use that up.
+- A launch on ``dec_clk_q``, a quarter period (4.255 ns) after the forwarded edge, leaves 9.52 - 4.255 = 5.3 ns on the setup side and 4.255 - 1.5 = 2.75 ns on the hold side, and needs no timing exception.
+
+The data pads and ``east_clk`` use one pad type (IOPadOut30mA), and the divider and the output registers are placed together, so the clock-to-pad paths match and their delays cancel to first order. Sign-off checks the skew at the output registers.
+
+West bus
+~~~~~~~~
+
+The west inputs carry an input delay of 4.5 ns max and 1.0 ns min against ``west_clk`` at its pad, captured on the next rising edge, 10 ns later.
+
+- Setup: data is at the pad by 4.5 ns, which leaves 10 - 4.5 - 0.3 = 5.2 ns for the input pad, the wire to the input registers and FIFO storage, and the register setup, plus whatever the link tree adds.
+- Hold: data can change 1.0 ns after the launching edge at the pad. Clock and data enter through the same pad type (IOPadIn), so the link tree beyond the clock pad must stay within about 1.0 ns less the 50 ps hold uncertainty and the register hold time, plus the data wire.
+- The last beat goes straight from its input pad into the FIFO storage, whose clock comes through clock gates. Those registers sit at the west data pads, and their added insertion delay is taken from the hold margin above.
+
+Verification
+------------
+
+The self-checking top-level testbench is written from this specification and the interface note, independently of the RTL. It checks every decision and, after each walk, the route tables and hash ways read over SPI, against a reference model of the lookup, the walk and the sweep. Neighbour models stand in for the link layer and the connection manager, with a topology of expanders and drives on both wide ports. The bench has at most twelve runs.
+
+- The sustained run offers one OPEN every five link cycles, with SPI reads and inserts running, and prints ``FIGURE lookup_link_cycles`` (target 5.0) and ``FIGURE latency_core_cycles`` (target 13). Its activity gives the power for the IR analysis.
+- Other runs cover discovery, topology changes, SMP errors and timeouts, resets (each alone and together, at minimum length, in mid-traffic, from random states and in each cycle of a transfer between clocks, with an access in the first cycle after release), SPI and BIST.
+- ``make model`` runs the two Murphi models with rumur outside CI. A model that runs past five minutes is cut down, and what it leaves out is written here. Each counterexample becomes a bench case.
+- Sign-off is the installed ``signoff`` command on the single level ``cardamom``, configured in ``signoff/`` with the specification's limits. CI runs the lock, design and bench groups and the early check. Our own scripts cover the scan shift simulation through all four chains, a four-state reset simulation, pad-to-pad latency, utilization, core clock insertion delay, the east and west skews and current density.
+
+============================== ========================= ==========================
+Figure                         Target                    Measured (run)
+============================== ========================= ==========================
+Lookup rate                    5.0 link cycles           not yet run
+Latency, RTL                   13 core cycles            not yet run (est. 11.18)
+Latency, pad to pad            13 core cycles            not yet run (est. 12.03)
+Utilization                    54%                       not yet run
+Core clock insertion delay     3.5 ns                    not yet run
+Static IR drop                 3% per rail               not yet run
+============================== ========================= ==========================
+
+The models, the bench and the flow have not been run yet.
