@@ -168,7 +168,7 @@ The walk
 3. Each expander is asked with REPORT GENERAL for its number of phys (response byte 9), and then with DISCOVER for each of its phys in turn.
 4. From each DISCOVER response the walk takes the attached device type (byte 12, bits 6:4), the negotiated logical link rate (byte 13, bits 3:0) and the attached SAS address (bytes 24 to 31, byte 24 the most significant). A phy is attached when its link rate is 8 or more and its device type is 1, 2 or 3.
 5. An attached device is recorded unless its address is the expander's own SAS address, or the address of an expander already in the expander list. Devices whose NAA nibble is not 5 are ignored.
-6. Recording a device at wide port W: the walk searches W's route table for the address. If the entry is found, its found bit is set. If not, the address is written at the lowest route index whose entry is invalid, with valid and found set, and an insert (address, W) goes to the hash table. An expander is also put in the expander list, to be walked in turn. Stale entries keep their indexes until the sweep, so a walk can run out of free indexes. A device that finds no invalid index, or an expander that finds the expander list (256 entries) full, is not recorded, is counted in ``REFUSED_COUNT`` and sets interrupt cause ``refused``. The next walk records it once the sweep has freed indexes.
+6. Recording a device at wide port W: the walk searches W's route table for the address. If the entry is found, its found bit is set and the insert (address, W) is made again, so that the hash follows a device that moved back to W before a sweep. If not, the address is written at the lowest route index whose entry is invalid, with valid and found set, and an insert (address, W) goes to the hash table. An expander is also put in the expander list, to be walked in turn. Stale entries keep their indexes until the sweep, so a walk can run out of free indexes. A device that finds no invalid index, or an expander that finds the expander list (256 entries) full, is not recorded, is counted in ``REFUSED_COUNT`` and sets interrupt cause ``refused``. The next walk records it once the sweep has freed indexes.
 7. A response whose function result (byte 2) is not 0 is taken as an answer with nothing attached.
 
 When every expander in the list has been asked and every request answered, the walk completes and the sweep runs. The sweep clears every valid route entry whose found bit is clear, and deletes that address with that wide port from the hash table. A walk that ends with a request still unanswered after its retries does no sweep, sets interrupt cause ``walk_incomplete`` and leaves the tables as they are.
@@ -181,10 +181,11 @@ SMP requests
 Up to ``SMP_SLOTS`` requests (4) are outstanding at once, each in its own slot. A request is answered when a chunk with its slot, its walk bit and ``final`` set arrives. The walk bit flips at every walk start and restart.
 
 - A request with no final chunk after ``SMP_TIMEOUT`` core cycles times out. It is sent again, at most twice, and from a different slot when one is free.
-- A slot whose request timed out, or was outstanding at a restart or a reset, is quarantined. It is reused only after its final chunk arrives (which is then dropped) or after another ``SMP_TIMEOUT`` cycles.
-- A response chunk for a free slot, a quarantined slot, or with a walk bit other than its slot's, is dropped and counted in ``SMP_DROP_COUNT``.
+- A slot whose request timed out, or was outstanding at a restart, is quarantined. It is reused only after a final chunk with its slot and walk bit arrives (which is then dropped), or twice ``SMP_TIMEOUT`` after its request was sent.
+- After a chip or core reset every slot is quarantined for ``SMP_TIMEOUT`` cycles, since requests from before the reset may still be answered. The first walk after a reset therefore sends its first request ``SMP_TIMEOUT`` cycles after the reset ends at the earliest.
+- A response chunk for a free slot, a quarantined slot, a slot already answered, or with a walk bit other than its slot's, is dropped and counted in ``SMP_DROP_COUNT``.
 
-The neighbour must deliver a response's final chunk within twice ``SMP_TIMEOUT`` of the request's last beat, or not at all.
+A request's timer starts when the request is queued for the east bus. The neighbour must deliver a response's final chunk within twice ``SMP_TIMEOUT`` of that, or not at all.
 
 Registers
 ---------
@@ -245,7 +246,7 @@ Bit  Name                  Meaning
 
 ``IRQ_STATUS`` and ``IRQ_ENABLE``: bit 0 ``refused``, bit 1 ``walk_incomplete``, bit 2 ``malformed``, bit 3 ``walk_done``, bit 4 ``bist_done``, bit 5 ``smp_drop``. A cause is set by its event and cleared by writing 1 to it. ``irq`` is high while any enabled cause is set.
 
-``TABLE_SELECT`` tables: 0 to 3 are hash ways 0 to 3 (index 0 to 511); 4 to 11 are the route tables of phys 0 to 7 (index 0 to 255); 12 is the expander list (index 0 to 255); 13 is the attached address of phy ``index`` (0 to 23). A read of ``TABLE_DATA_HI`` fetches the word during the frame's dummy clocks and latches its low half for ``TABLE_DATA_LO``. A table read waits for lookups and may wait for one insert or delete.
+``TABLE_SELECT`` tables: 0 to 3 are hash ways 0 to 3 (index 0 to 511); 4 to 11 are the route tables of phys 0 to 7 (index 0 to 255); 12 is the expander list (index 0 to 255); 13 is the attached address of phy ``index`` (0 to 23). A read of ``TABLE_DATA_HI`` fetches the word during the frame's dummy clocks and latches its low half for ``TABLE_DATA_LO``. A table read waits for lookups and may wait for one insert or delete. While the core is in reset, tables 0 to 12 read as 0.
 
 BIST
 ~~~~
@@ -271,7 +272,7 @@ The register file, the counters, ``OWN_ADDR``, ``SUBTRACTIVE`` and ``SMP_TIMEOUT
 - A message cut by a reset is dropped whole. The first message accepted after a reset is one whose header arrives in a cycle in which the previous beat had ``last`` set, or the bus was idle.
 - An OPEN whose last beat arrives while ``west_ready`` is 1, and which is not followed within 20 core cycles by the start of a link or core reset, gets exactly one decision. An OPEN that is cut gets none. No decision is ever sent twice.
 - A core reset marks every outstanding SMP slot quarantined, so that a late response to a request from before the reset is dropped.
-- The chip reset ends, for the core, 3 core cycles after ``rst_n`` rises, when the zero fill (about 1,100 core cycles) starts. ``west_ready`` rises within 16 core cycles of ``rst_n`` rising.
+- The chip reset ends for the core within 4 core cycles of ``rst_n`` rising, through its synchronizer, and the zero fill (about 520 core cycles) starts then. ``west_ready`` rises within 32 core cycles of ``rst_n`` rising.
 
 Test mode
 ---------
