@@ -1,0 +1,1734 @@
+module cardamom_tb;
+  import ert_model_pkg::*;
+  import cardamom_tb_pkg::*;
+
+  // REGISTER MAP
+  localparam logic [6:0] REG_ID = 7'h00;
+  localparam logic [6:0] REG_CONTROL = 7'h01;
+  localparam logic [6:0] REG_STATUS = 7'h02;
+  localparam logic [6:0] REG_IRQ_STATUS = 7'h03;
+  localparam logic [6:0] REG_IRQ_ENABLE = 7'h04;
+  localparam logic [6:0] REG_OWN_HI = 7'h05;
+  localparam logic [6:0] REG_OWN_LO = 7'h06;
+  localparam logic [6:0] REG_SUBTRACTIVE = 7'h07;
+  localparam logic [6:0] REG_SMP_TIMEOUT = 7'h08;
+  localparam logic [6:0] REG_PHY_UP = 7'h09;
+  localparam logic [6:0] REG_LOOKUP_COUNT = 7'h0A;
+  localparam logic [6:0] REG_REFUSED_COUNT = 7'h0B;
+  localparam logic [6:0] REG_MALFORMED_COUNT = 7'h0C;
+  localparam logic [6:0] REG_SMP_DROP_COUNT = 7'h0D;
+  localparam logic [6:0] REG_WALK_COUNT = 7'h0E;
+  localparam logic [6:0] REG_TABLE_SELECT = 7'h10;
+  localparam logic [6:0] REG_TABLE_HI = 7'h11;
+  localparam logic [6:0] REG_TABLE_LO = 7'h12;
+
+  localparam logic [31:0] CHIP_ID = 32'hCA3D_0E27;
+
+  localparam int STATUS_FILL_DONE = 0;
+  localparam int STATUS_WALK_ACTIVE = 1;
+  localparam int STATUS_SWEEP_ACTIVE = 2;
+  localparam int STATUS_BIST_DONE = 3;
+  localparam int STATUS_BIST_FAIL = 4;
+  localparam int STATUS_CORE_IN_RESET = 5;
+  localparam int STATUS_LINK_IN_RESET = 6;
+  localparam int STATUS_WEST_READY = 7;
+  localparam int STATUS_HASH_BUSY = 8;
+
+  localparam int IRQ_REFUSED = 0;
+  localparam int IRQ_WALK_INCOMPLETE = 1;
+  localparam int IRQ_MALFORMED = 2;
+  localparam int IRQ_WALK_DONE = 3;
+  localparam int IRQ_BIST_DONE = 4;
+  localparam int IRQ_SMP_DROP = 5;
+
+  localparam int TABLE_ROUTE = 4;
+  localparam int TABLE_EXPANDERS = 12;
+  localparam int TABLE_ATTACHED = 13;
+
+  // PINS
+  logic        core_clk;
+  logic        west_clk;
+  logic        rst_n;
+  logic        test_mode;
+  logic        scan_en;
+  logic        monitor_enable;
+  wire  [15:0] west_data;
+  wire         west_valid;
+  wire         west_last;
+  wire         east_clk;
+  wire  [15:0] east_data;
+  wire         east_valid;
+  wire         east_last;
+  wire         spi_sck;
+  wire         spi_csn;
+  wire         spi_mosi;
+  wire         spi_miso;
+  wire         irq;
+
+  cardamom_chip dut (
+    .core_clk   (core_clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .west_clk   (west_clk),
+    .west_data  (west_data),
+    .west_valid (west_valid),
+    .west_last  (west_last),
+    .east_clk   (east_clk),
+    .east_data  (east_data),
+    .east_valid (east_valid),
+    .east_last  (east_last),
+    .spi_sck    (spi_sck),
+    .spi_csn    (spi_csn),
+    .spi_mosi   (spi_mosi),
+    .spi_miso   (spi_miso),
+    .irq        (irq)
+  );
+
+  link_driver west (
+    .clk   (west_clk),
+    .data  (west_data),
+    .valid (west_valid),
+    .last  (west_last)
+  );
+
+  east_monitor east (
+    .clk    (east_clk),
+    .data   (east_data),
+    .valid  (east_valid),
+    .last   (east_last),
+    .enable (monitor_enable)
+  );
+
+  spi_master spi (
+    .sck  (spi_sck),
+    .csn  (spi_csn),
+    .mosi (spi_mosi),
+    .miso (spi_miso)
+  );
+
+  // BENCH STATE
+  real          period_ns;
+  real          west_phase_ns;
+  int           seed;
+  string        test_name;
+  topology      topo;
+  table_model   tables;
+  logic [63:0]  own_address;
+  int           smp_timeout;
+  bit           walk_complete_expected;
+
+  int           slot_count [WAYS][SETS];
+  int           slot_owner [WAYS][SETS];
+  logic [59:0]  allocated [$];
+  logic [63:0]  known_devices [$];
+  logic [63:0]  focus [$];
+
+  bit           phy_link [PHYS];
+  int           phy_device [PHYS];
+  logic [63:0]  phy_address [PHYS];
+
+  bit           table_lock;
+  bit           burst_run;
+  bit           sweep_seen;
+  bit           background_run;
+  bit           hammer;
+  realtime      last_request_seen;
+  bit           stream_run;
+  int           stream_mode;
+  int           stream_spacing;
+
+  int           expected_drops;
+  realtime      last_request [logic [71:0]];
+  bit           stale_sent [logic [71:0]];
+  int           late_percent;
+
+  class scheduled_response;
+    realtime     due;
+    west_message chunks [$];
+  endclass
+
+  scheduled_response outgoing [$];
+
+  initial begin
+    core_clk = 1'b0;
+    west_clk = 1'b0;
+    rst_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    monitor_enable = 1'b0;
+    table_lock = 1'b0;
+    burst_run = 1'b0;
+    sweep_seen = 1'b0;
+    background_run = 1'b0;
+    hammer = 1'b0;
+    last_request_seen = 0;
+    stream_run = 1'b0;
+    stream_mode = 0;
+    stream_spacing = 0;
+    expected_drops = 0;
+    late_percent = 150;
+    smp_timeout = 32'h10000;
+    own_address = '0;
+    walk_complete_expected = 1'b1;
+    for (int w = 0; w < WAYS; w++)
+      for (int i = 0; i < SETS; i++) begin
+        slot_count[w][i] = 0;
+        slot_owner[w][i] = 0;
+      end
+    for (int p = 0; p < PHYS; p++) begin
+      phy_link[p] = 1'b0;
+      phy_device[p] = DEVICE_NONE;
+      phy_address[p] = '0;
+    end
+  end
+
+  initial begin
+    forever begin
+      @(posedge west_clk);
+      if (stream_run && control != null && west.open_backlog() < 2)
+        control.send_open(control.pick_destination(), int'($urandom % PHYS), stream_spacing > 0 ? int'($urandom % (stream_spacing + 1)) : 0);
+    end
+  end
+
+  initial begin
+    forever begin
+      @(posedge core_clk);
+      while (board != null && board.requests.size() > 0)
+        control.answer(board.requests.pop_front());
+      for (int i = 0; i < outgoing.size(); i++)
+        if (outgoing[i].due <= $realtime) begin
+          foreach (outgoing[i].chunks[c])
+            west.push_urgent(outgoing[i].chunks[c]);
+          outgoing.delete(i);
+          i--;
+        end
+    end
+  end
+
+  // Two expanders behind port 0 (one of them second level), one behind port 1.
+  expander_node first;
+  expander_node second;
+  expander_node third;
+
+  // TEST CONTROL
+  // Kept in a class so that Verilator calls these tasks rather than copying them into every caller.
+  class bench_control;
+
+    function void note(string step);
+      $display("%0t ns: %s", $realtime / 1000.0, step);
+    endfunction
+
+    // ADDRESSES
+    // Every device address keeps a way slot that no other device maps to, so no insert order can refuse it.
+    function bit private_slot_left(int owner, int taken_way, logic [8:0] taken_index);
+      logic [59:0] address;
+      address = allocated[owner];
+      for (int w = 0; w < WAYS; w++) begin
+        if (w == taken_way && way_index(address, w) == taken_index)
+          continue;
+        if (slot_count[w][way_index(address, w)] == 1)
+          return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    function logic [63:0] new_address();
+      logic [59:0] candidate;
+      bit          usable;
+      logic [8:0]  index;
+      for (int attempt = 0; attempt < 10000; attempt++) begin
+        candidate = {28'($urandom), $urandom};
+        usable = 1'b0;
+        for (int w = 0; w < WAYS; w++)
+          if (slot_count[w][way_index(candidate, w)] == 0)
+            usable = 1'b1;
+        foreach (allocated[i])
+          if (allocated[i] == candidate)
+            usable = 1'b0;
+        for (int w = 0; w < WAYS && usable; w++) begin
+          index = way_index(candidate, w);
+          if (slot_count[w][index] == 1 && !private_slot_left(slot_owner[w][index], w, index))
+            usable = 1'b0;
+        end
+        if (usable) begin
+          for (int w = 0; w < WAYS; w++) begin
+            index = way_index(candidate, w);
+            slot_count[w][index]++;
+            slot_owner[w][index] = allocated.size();
+          end
+          allocated.push_back(candidate);
+          known_devices.push_back({4'h5, candidate});
+          return {4'h5, candidate};
+        end
+      end
+      board.fail("no address with a private hash slot left");
+      return '0;
+    endfunction
+
+    // REGISTER ACCESS
+    task write_register(input logic [6:0] address, input logic [31:0] value);
+      spi.write_register(address, value);
+      case (address)
+        REG_OWN_HI: board.own_address[63:32] = value;
+        REG_OWN_LO: board.own_address[31:0] = value;
+        REG_SUBTRACTIVE: begin
+          board.subtractive_enable = value[8];
+          board.subtractive_phy = int'(value[4:0]);
+        end
+        REG_SMP_TIMEOUT: smp_timeout = int'(value[19:0]);
+        default: ;
+      endcase
+    endtask
+
+    task read_register(input logic [6:0] address, output logic [31:0] value);
+      spi.read_register(address, value);
+    endtask
+
+    task expect_register(input logic [6:0] address, input logic [31:0] mask, input logic [31:0] value,
+                                   input string what);
+      logic [31:0] read_value;
+      spi.read_register(address, read_value);
+      if ((read_value & mask) != (value & mask))
+        board.fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, read_value, value, mask));
+    endtask
+
+    task read_table(input int table_number, input int index, output logic [63:0] word);
+      logic [31:0] high;
+      logic [31:0] low;
+      while (table_lock)
+        #100ns;
+      table_lock = 1'b1;
+      write_register(REG_TABLE_SELECT, {12'd0, 4'(table_number), 7'd0, 9'(index)});
+      read_register(REG_TABLE_HI, high);
+      read_register(REG_TABLE_LO, low);
+      word = {high, low};
+      table_lock = 1'b0;
+    endtask
+
+    // WEST TRAFFIC
+    task wait_urgent_sent();
+      while (west.urgent.size() > 0)
+        @(posedge west_clk);
+      repeat (12)
+        @(posedge west_clk);
+    endtask
+
+    task wait_west_idle();
+      while (!west.idle())
+        @(posedge west_clk);
+    endtask
+
+    function logic [3:0] naa_other();
+      logic [3:0] nibble;
+      nibble = 4'($urandom);
+      return nibble == 4'h5 ? 4'h6 : nibble;
+    endfunction
+
+    function logic [63:0] pick_destination();
+      int choice;
+      logic [63:0] device;
+      choice = int'($urandom % 100);
+      if (stream_mode == 1 && focus.size() > 0 && choice < 70)
+        return focus[$urandom % focus.size()];
+      device = known_devices.size() > 0 ? known_devices[$urandom % known_devices.size()] : {4'h5, 28'($urandom), $urandom};
+      if (choice < 40)
+        return device;
+      if (choice < 60)
+        return phy_address[$urandom % PHYS];
+      if (choice < 65)
+        return own_address;
+      if (choice < 75)
+        return {naa_other(), device[59:0]};
+      if (choice < 90)
+        return {4'h5, 28'($urandom), $urandom};
+      return {$urandom, $urandom};
+    endfunction
+
+    function void send_open(logic [63:0] destination, int source, int gap = 0);
+      open_record  r;
+      west_message m;
+      r = board.new_open(destination, source);
+      m = open_message(r.id, r.tag, source, destination);
+      m.gap = 8'(gap);
+      west.push_open(m);
+    endfunction
+
+
+    task quiesce();
+      stream_run = 1'b0;
+      wait_west_idle();
+      #400ns;
+    endtask
+
+    task drain();
+      quiesce();
+      #600ns;
+      board.drop_unanswered();
+    endtask
+
+    task set_phy(int phy, bit up, int device, logic [63:0] address);
+      phy_link[phy] = up;
+      phy_device[phy] = device;
+      phy_address[phy] = address;
+      west.push_urgent(phy_event_message(phy, up, device, address));
+    endtask
+
+    task announce_phys();
+      note("phy events for every phy");
+      for (int p = 0; p < PHYS; p++)
+        west.push_urgent(phy_event_message(p, phy_link[p], phy_device[p], phy_address[p]));
+      wait_urgent_sent();
+    endtask
+
+    task send_broadcast(int phy);
+      west.push_urgent(broadcast_message(phy));
+    endtask
+
+    // NEIGHBOUR: SMP RESPONSES
+    function void response_chunks(smp_request r, expander_node node, int mode, ref west_message chunks[$]);
+      logic [7:0]  body [128];
+      logic [63:0] bytes;
+      int          length;
+      int          count;
+      bit          failed;
+      west_message m;
+      for (int i = 0; i < 128; i++)
+        body[i] = 8'($urandom);
+      failed = (mode == ANSWER_ERROR) || node == null || (r.discover && r.phy >= node.phy_count);
+      body[0] = 8'h41;
+      body[1] = r.discover ? 8'h10 : 8'h00;
+      body[2] = failed ? (r.discover ? 8'h10 : 8'h02) : 8'h00;
+      if (!r.discover) begin
+        body[9] = node == null ? 8'd0 : 8'(node.phy_count);
+        length = mode == ANSWER_SHORT ? 10 : 28;
+      end else begin
+        body[9] = 8'(r.phy);
+        if (!failed) begin
+          body[12] = {body[12][7], 3'(node.device_type[r.phy]), body[12][3:0]};
+          body[13] = {body[13][7:4], 4'(node.link_rate[r.phy])};
+          for (int b = 0; b < 8; b++)
+            body[24 + b] = node.attached[r.phy][63 - 8 * b -: 8];
+        end
+        length = mode == ANSWER_LONG ? 112 : 60;
+        // bytes past 64 that would corrupt the record if taken modulo 64
+        body[76] = 8'h20;
+        body[77] = 8'h00;
+        body[88] = 8'h50;
+      end
+      if (failed)
+        length = 4;
+      chunks.delete();
+      for (int c = 0; 8 * c < length; c++) begin
+        count = (length - 8 * c) < 8 ? (length - 8 * c) : 8;
+        for (int b = 0; b < 8; b++)
+          bytes[63 - 8 * b -: 8] = body[8 * c + b];
+        m = smp_chunk(r.slot, r.walk, c, 8 * c + count >= length, bytes, count);
+        m.spacing = 8'($urandom % 4 == 0);
+        chunks.push_back(m);
+      end
+    endfunction
+
+    function void answer(smp_request r);
+      logic [71:0]       key;
+      int                repeat_number;
+      int                mode;
+      expander_node      node;
+      scheduled_response s;
+      west_message       stale;
+      key = request_key(r.target, r.discover, r.discover ? r.phy : 0);
+      node = topo.find(r.target);
+      if (!r.discover && r.phy != 0)
+        board.fail($sformatf("REPORT GENERAL to %h with phy identifier %0d", r.target, r.phy));
+      if (topo.reached.exists(r.target) && topo.reached[r.target] != r.port)
+        board.fail($sformatf("SMP request to %h through wide port %0d", r.target, r.port));
+      repeat_number = topo.seen.exists(key) ? topo.seen[key] : 0;
+      topo.seen[key] = repeat_number + 1;
+      if (repeat_number > 0 && topo.withheld.exists(key) && repeat_number <= topo.withheld[key]) begin
+        if (r.seen - last_request[key] < smp_timeout * period_ns * 0.99)
+          board.fail($sformatf("retry of %h phy %0d after %0t, before the timer", r.target, r.phy, r.seen - last_request[key]));
+        if (repeat_number > 2)
+          board.fail($sformatf("request to %h phy %0d sent %0d times", r.target, r.phy, repeat_number + 1));
+      end
+      last_request[key] = r.seen;
+      last_request_seen = r.seen;
+      mode = topo.mode_of(key);
+      if (hammer && r.discover && node != null && r.phy < node.phy_count && node.device_type[r.phy] != DEVICE_NONE) begin
+        focus.push_back(node.attached[r.phy]);
+        if (focus.size() > 3)
+          void'(focus.pop_front());
+      end
+      s = new();
+      response_chunks(r, node, mode, s.chunks);
+      s.due = $realtime + 100 + ($urandom % 900);
+      if (topo.withheld.exists(key) && repeat_number < topo.withheld[key]) begin
+        if (!topo.late.exists(key))
+          return;
+        s.due = r.seen + smp_timeout * period_ns * late_percent / 100.0;
+        expected_drops += s.chunks.size();
+      end else if (mode == ANSWER_STALE_FIRST && !stale_sent.exists(key)) begin
+        stale_sent[key] = 1'b1;
+        stale = smp_chunk(r.slot, !r.walk, 0, 1'b1, 64'h4110_0000_0000_0000, 8);
+        s.chunks.push_front(stale);
+        expected_drops++;
+      end
+      outgoing.push_back(s);
+    endfunction
+
+
+    // RESETS
+    task chip_reset(realtime low_time);
+      board.reset_begins($realtime, 20);
+      board.level_now = LEVEL_OPTIONAL;
+      rst_n = 1'b0;
+      monitor_enable = 1'b0;
+      #10ns;
+      board.level_now = LEVEL_FORBIDDEN;
+      #(low_time - 20.0);
+      board.level_now = LEVEL_OPTIONAL;
+      board.reset_registers();
+      board.clear_attach(0);
+      tables.clear();
+      board.tables_cleared();
+      board.walk_commit();
+      board.answered_since_reset = 0;
+      #10ns;
+      rst_n = 1'b1;
+      monitor_enable = 1'b1;
+      fork
+        begin
+          #(16 * period_ns + 1.0);
+          board.level_now = LEVEL_MANDATORY;
+        end
+      join_none
+    endtask
+
+    task power_up();
+      rst_n = 1'b0;
+      #(200.0 + ($urandom % 50));
+      chip_reset(200);
+      #(20 * period_ns);
+      wait_quiet();
+    endtask
+
+    task wait_quiet();
+      logic [31:0] status;
+      int          settled;
+      settled = 0;
+      for (int poll = 0; poll < 200 && settled < 2; poll++) begin
+        read_register(REG_STATUS, status);
+        if (status[STATUS_FILL_DONE] && !status[STATUS_WALK_ACTIVE] && !status[STATUS_SWEEP_ACTIVE] && !status[STATUS_HASH_BUSY])
+          settled++;
+        else
+          settled = 0;
+      end
+      if (settled < 2)
+        board.fail($sformatf("chip never idle, STATUS %h", status));
+    endtask
+
+    // A register-bit reset, held from one SPI write to the next.
+    task bit_reset(bit core, bit link, bit check_status);
+      logic [31:0] status;
+      int          edges;
+      edges = spi.final_edges;
+      fork
+        begin
+          wait (spi.final_edges != edges);
+          reset_model($realtime, core);
+        end
+      join_none
+      spi.write_register(REG_CONTROL, {30'd0, link, core});
+      note($sformatf("CONTROL core_reset %0d link_reset %0d set", core, link));
+      #(50 * period_ns);
+      if (check_status) begin
+        read_register(REG_STATUS, status);
+        if (status[STATUS_CORE_IN_RESET] != core || status[STATUS_LINK_IN_RESET] != link || status[STATUS_WEST_READY])
+          board.fail($sformatf("STATUS %h during a reset of core %0d link %0d", status, core, link));
+        expect_register(REG_PHY_UP, 32'h00FF_FFFF, 0, "PHY_UP in reset");
+      end
+      fork
+        begin
+          #(50.0 + 39 * 100.0 - 10.0);
+          board.level_now = LEVEL_OPTIONAL;
+        end
+      join_none
+      spi.write_register(REG_CONTROL, 0);
+      note("CONTROL resets cleared");
+      wait_west_ready();
+      note("west_ready");
+      if (core)
+        board.walk_commit();
+    endtask
+
+    task wait_west_ready();
+      logic [31:0] status;
+      for (int poll = 0; poll < 50; poll++) begin
+        read_register(REG_STATUS, status);
+        if (status[STATUS_WEST_READY] && !status[STATUS_CORE_IN_RESET] && !status[STATUS_LINK_IN_RESET]) begin
+          board.level_now = LEVEL_MANDATORY;
+          return;
+        end
+      end
+      board.fail($sformatf("west_ready stays low, STATUS %h", status));
+    endtask
+
+    // WALKS
+    task walk_baseline(output logic [31:0] count);
+      write_register(REG_IRQ_STATUS, 32'h3F);
+      read_register(REG_WALK_COUNT, count);
+    endtask
+
+    task predict_walk();
+      bit          has [2];
+      logic [63:0] expander [2];
+      logic [60:0] devices [$];
+      bit          complete;
+      for (int w = 0; w < 2; w++) begin
+        has[w] = 1'b0;
+        expander[w] = '0;
+        for (int p = 4 * w; p < 4 * w + 4; p++)
+          if (!has[w] && board.attached[p] && board.device_type[p] == DEVICE_EXPANDER) begin
+            has[w] = 1'b1;
+            expander[w] = board.attached_address[p];
+          end
+      end
+      topo.walk(board.own_address, has, expander, devices, complete);
+      tables.apply_walk(devices, complete);
+      board.walk_settle(tables.hash);
+      walk_complete_expected = complete;
+    endtask
+
+    task wait_walk(logic [31:0] count_before, int limit_us);
+      logic [31:0] status;
+      logic [31:0] count;
+      logic [31:0] causes;
+      int          settled;
+      realtime     start;
+      start = $realtime;
+      settled = 0;
+      while (settled < 2) begin
+        read_register(REG_STATUS, status);
+        read_register(REG_WALK_COUNT, count);
+        read_register(REG_IRQ_STATUS, causes);
+        if (status[STATUS_SWEEP_ACTIVE])
+          sweep_seen = 1'b1;
+        if (status[STATUS_FILL_DONE] && !status[STATUS_WALK_ACTIVE] && !status[STATUS_SWEEP_ACTIVE] &&
+            !status[STATUS_HASH_BUSY] &&
+            (walk_complete_expected ? count != count_before : causes[IRQ_WALK_INCOMPLETE]))
+          settled++;
+        else
+          settled = 0;
+        if ($realtime - start > limit_us * 1000.0) begin
+          board.fail($sformatf("walk still running after %0d us, STATUS %h WALK_COUNT %0d", limit_us, status, count));
+          return;
+        end
+      end
+      if (!walk_complete_expected && count != count_before)
+        board.fail("WALK_COUNT moved on a walk that could not complete");
+      if (walk_complete_expected && !causes[IRQ_WALK_DONE])
+        board.fail("walk_done cause not set");
+      board.walk_commit();
+    endtask
+
+    task check_routes(bit all_phys = 1'b0, int most = 256);
+      logic [63:0] word;
+      logic [63:0] first_word;
+      logic [59:0] fresh_addresses [$];
+      logic [59:0] read_addresses [$];
+      int          limit;
+      bit          matched;
+      for (int w = 0; w < 2; w++) begin
+        fresh_addresses.delete();
+        read_addresses.delete();
+        for (int i = 0; i < ROUTE_INDEXES; i++)
+          if (tables.route[w].valid[i] && tables.route[w].fresh[i])
+            fresh_addresses.push_back(tables.route[w].address[i]);
+        limit = tables.route[w].highest() + 2;
+        if (limit > most)
+          limit = most;
+        for (int i = 0; i < limit; i++) begin
+          read_table(TABLE_ROUTE + 4 * w, i, word);
+          if (i == 0)
+            first_word = word;
+          if (word[60] != tables.route[w].valid[i]) begin
+            board.fail($sformatf("route table of port %0d index %0d reads %h, expected valid %0d", w, i, word, tables.route[w].valid[i]));
+            continue;
+          end
+          if (!word[60])
+            continue;
+          if (word[63] || word[61] || word[62] != tables.route[w].found[i])
+            board.fail($sformatf("route table of port %0d index %0d reads %h, expected found %0d", w, i, word, tables.route[w].found[i]));
+          foreach (read_addresses[k])
+            if (read_addresses[k] == word[59:0])
+              board.fail($sformatf("address %h twice in the route table of port %0d", word[59:0], w));
+          read_addresses.push_back(word[59:0]);
+          if (!tables.route[w].fresh[i]) begin
+            if (word[59:0] != tables.route[w].address[i])
+              board.fail($sformatf("route table of port %0d index %0d holds %h, expected %h", w, i, word[59:0], tables.route[w].address[i]));
+          end else begin
+            matched = 1'b0;
+            foreach (fresh_addresses[k])
+              if (fresh_addresses[k] == word[59:0])
+                matched = 1'b1;
+            if (!matched)
+              board.fail($sformatf("route table of port %0d index %0d holds %h, not a device of this walk", w, i, word[59:0]));
+            tables.route[w].address[i] = word[59:0];
+          end
+        end
+        for (int p = 1; p < 4; p++)
+          if (all_phys || p == 3) begin
+            read_table(TABLE_ROUTE + 4 * w + p, 0, word);
+            if (word != first_word)
+              board.fail($sformatf("phy %0d route index 0 reads %h, phy %0d reads %h", 4 * w + p, word, 4 * w, first_word));
+          end
+      end
+    endtask
+
+    task probe_devices();
+      foreach (known_devices[i]) begin
+        while (west.open_backlog() > 2)
+          @(posedge west_clk);
+        send_open(known_devices[i], int'($urandom % PHYS));
+      end
+      drain();
+    endtask
+
+    task full_walk(int limit_us);
+      logic [31:0] count;
+      walk_baseline(count);
+      predict_walk();
+      send_broadcast(8 + $urandom % 16);
+      wait_walk(count, limit_us);
+    endtask
+
+    task configure(int timeout);
+      own_address = new_address();
+      write_register(REG_SMP_TIMEOUT, 32'(timeout));
+      write_register(REG_OWN_HI, own_address[63:32]);
+      write_register(REG_OWN_LO, own_address[31:0]);
+      write_register(REG_SUBTRACTIVE, 32'h100 | 32'($urandom % PHYS));
+      write_register(REG_IRQ_ENABLE, 32'h3F);
+    endtask
+
+    // TOPOLOGIES
+    function expander_node add_expander(int phy_count, int back_links);
+      expander_node node;
+      node = topo.add(new_address(), phy_count);
+      for (int p = 0; p < back_links; p++)
+        node.connect(p, DEVICE_EXPANDER, own_address);
+      return node;
+    endfunction
+
+    function void add_drives(expander_node node, int first, int count);
+      for (int p = first; p < first + count; p++)
+        node.connect(p, DEVICE_END, new_address());
+    endfunction
+
+    function void attach_expander(int port, expander_node node);
+      for (int p = 4 * port; p < 4 * port + 4; p++) begin
+        phy_link[p] = 1'b1;
+        phy_device[p] = DEVICE_EXPANDER;
+        phy_address[p] = node.address;
+      end
+    endfunction
+
+    function void attach_drives();
+      for (int p = 8; p < PHYS; p++) begin
+        phy_link[p] = ($urandom % 8) != 0;
+        phy_device[p] = ($urandom % 10) == 0 ? DEVICE_NONE : DEVICE_END;
+        phy_address[p] = new_address();
+      end
+      phy_link[23] = 1'b1;
+      phy_device[23] = DEVICE_END;
+    endfunction
+
+
+    task standard_topology(int drives);
+      first = add_expander(20 + drives, 4);
+      add_drives(first, 4, drives);
+      third = add_expander(3 + drives / 2, 1);
+      third.connect(0, DEVICE_EXPANDER, first.address);
+      add_drives(third, 1, drives / 2);
+      first.connect(4 + drives, DEVICE_EXPANDER, third.address);
+      first.connect(5 + drives, DEVICE_END, {4'h3, 28'($urandom), $urandom});
+      second = add_expander(8 + drives, 4);
+      add_drives(second, 4, drives);
+      attach_expander(0, first);
+      attach_expander(1, second);
+      attach_drives();
+    endtask
+
+    function int spare_phy(expander_node node);
+      for (int p = 4; p < node.phy_count; p++)
+        if (node.device_type[p] == DEVICE_NONE && node.link_rate[p] == 0)
+          return p;
+      board.fail("no spare phy left on an expander");
+      return node.phy_count - 1;
+    endfunction
+
+    // RUNS
+    task background_reads();
+      logic [31:0] value;
+      logic [31:0] previous;
+      logic [63:0] word;
+      int          p;
+      previous = 0;
+      while (background_run) begin
+        expect_register(REG_ID, 32'hFFFF_FFFF, CHIP_ID, "ID");
+        read_register(REG_LOOKUP_COUNT, value);
+        if (value < previous)
+          board.fail($sformatf("LOOKUP_COUNT went back from %0d to %0d", previous, value));
+        previous = value;
+        p = 8 + int'($urandom % 16);
+        read_table(TABLE_ATTACHED, p, word);
+        if (board.attached[p] && word != phy_address[p])
+          board.fail($sformatf("attached address of phy %0d reads %h, expected %h", p, word, phy_address[p]));
+        expect_register(REG_PHY_UP, 32'h00FF_FFFF, 32'(board.phy_up_mask()), "PHY_UP");
+      end
+    endtask
+
+    task check_counters();
+      expect_register(REG_LOOKUP_COUNT, 32'hFFFF_FFFF, 32'(board.answered_since_reset), "LOOKUP_COUNT");
+    endtask
+
+    task locate(logic [63:0] address, output expander_node node, output int phy);
+      node = null;
+      phy = -1;
+      foreach (topo.nodes[i])
+        for (int p = 0; p < topo.nodes[i].phy_count; p++)
+          if (topo.nodes[i].device_type[p] != DEVICE_NONE && topo.nodes[i].attached[p] == address) begin
+            node = topo.nodes[i];
+            phy = p;
+          end
+    endtask
+
+    // SUSTAINED LOOKUPS WITH A WALK AND SPI READS BESIDE THEM
+    task run_workload();
+      logic [31:0] count;
+      power_up();
+      configure(6000);
+      standard_topology(6);
+      stream_run = 1'b1;
+      board.measuring = 1'b1;
+      walk_baseline(count);
+      announce_phys();
+      predict_walk();
+      background_run = 1'b1;
+      fork
+        background_reads();
+        begin
+          wait_walk(count, 600);
+          check_routes();
+          for (int k = 0; k < 4; k++)
+            first.connect(spare_phy(first), DEVICE_END, new_address());
+          second.disconnect(4);
+          full_walk(600);
+          check_routes();
+          while (board.measured_offered < 5000)
+            #1us;
+          background_run = 1'b0;
+        end
+      join
+      drain();
+      check_counters();
+      $display("FIGURE lookup_link_cycles %0.3f", board.measured_answered == 0 ? 99.0 :
+               5.0 * board.measured_offered / board.measured_answered);
+      $display("FIGURE latency_core_cycles %0.2f", board.worst_latency);
+    endtask
+
+    // DISCOVERY: SECOND LEVEL, MOVES, INDEX SHIFTS, REPLACEMENTS, PHY EVENTS
+    task run_discovery();
+      logic [31:0]  count;
+      logic [63:0]  moved;
+      logic [63:0]  lowest;
+      expander_node node;
+      expander_node fourth;
+      int           phy;
+      power_up();
+      configure(3000);
+      standard_topology(3);
+      stream_run = 1'b1;
+      walk_baseline(count);
+      announce_phys();
+      predict_walk();
+      wait_walk(count, 600);
+      check_routes(1'b1);
+
+      // drive moved between the wide ports
+      note("drive moved between the wide ports");
+      moved = first.attached[5];
+      first.disconnect(5);
+      second.connect(spare_phy(second), DEVICE_END, moved);
+      full_walk(600);
+      check_routes();
+
+      // the device at route index 0 leaves, so the indexes behind it would shift
+      note("the device at route index 0 leaves, so the indexes behind it would shift");
+      lowest = {4'h5, tables.route[0].address[0]};
+      locate(lowest, node, phy);
+      if (node != null)
+        node.disconnect(phy);
+      first.connect(spare_phy(first), DEVICE_END, new_address());
+      full_walk(600);
+      check_routes();
+      first.connect(spare_phy(first), DEVICE_END, new_address());
+      full_walk(600);
+      check_routes();
+
+      // drive replaced at the same position
+      note("drive replaced at the same position");
+      third.connect(1, DEVICE_END, new_address());
+      full_walk(600);
+      check_routes();
+
+      // phy events on table-routing phys start the walk
+      note("phy events on table-routing phys start the walk");
+      fourth = add_expander(8, 4);
+      add_drives(fourth, 4, 3);
+      walk_baseline(count);
+      for (int p = 4; p < 8; p++)
+        set_phy(p, 1'b1, DEVICE_EXPANDER, fourth.address);
+      wait_urgent_sent();
+      predict_walk();
+      wait_walk(count, 600);
+      check_routes();
+
+      walk_baseline(count);
+      for (int p = 4; p < 8; p++)
+        set_phy(p, 1'b0, DEVICE_EXPANDER, fourth.address);
+      wait_urgent_sent();
+      predict_walk();
+      wait_walk(count, 600);
+      check_routes();
+
+      walk_baseline(count);
+      set_phy(6, 1'b1, DEVICE_EXPANDER, second.address);
+      wait_urgent_sent();
+      predict_walk();
+      wait_walk(count, 600);
+      check_routes();
+      drain();
+      probe_devices();
+      check_counters();
+    endtask
+
+    // BROADCAST RESTARTS AND A CORE RESET BETWEEN WALKS
+    task run_broadcast();
+      logic [31:0] count;
+      power_up();
+      configure(3000);
+      standard_topology(4);
+      stream_run = 1'b1;
+      walk_baseline(count);
+      announce_phys();
+      predict_walk();
+      wait_walk(count, 600);
+      check_routes();
+
+      first.disconnect(4);
+      walk_baseline(count);
+      predict_walk();
+      send_broadcast(0);
+      for (int k = 0; k < 4; k++) begin
+        #(1000.0 + ($urandom % 5000));
+        send_broadcast(int'($urandom % PHYS));
+      end
+      wait_walk(count, 600);
+      check_routes();
+
+      walk_baseline(count);
+      bit_reset(1'b1, 1'b0, 1'b1);
+      predict_walk();
+      wait_walk(count, 300);
+      walk_baseline(count);
+      announce_phys();
+      predict_walk();
+      wait_walk(count, 600);
+      check_routes();
+
+      second.disconnect(5);
+      third.connect(spare_phy(third), DEVICE_END, new_address());
+      full_walk(600);
+      check_routes();
+      drain();
+      probe_devices();
+    endtask
+
+    // RESETS ALONE, TOGETHER AND AT EVERY CYCLE OF A TRANSFER
+    task reconfigure();
+      quiesce();
+      write_register(REG_SMP_TIMEOUT, 32'(3000));
+      write_register(REG_OWN_HI, own_address[63:32]);
+      write_register(REG_OWN_LO, own_address[31:0]);
+      write_register(REG_SUBTRACTIVE, 32'h100 | 32'($urandom % PHYS));
+    endtask
+
+    task rewalk();
+      logic [31:0] count;
+      walk_baseline(count);
+      announce_phys();
+      predict_walk();
+      wait_walk(count, 400);
+    endtask
+
+    task link_reset_at(int offset_cycles);
+      realtime edge_time;
+      realtime launch_time;
+      edge_time = $realtime + 50.0 + 39 * 100.0;
+      launch_time = edge_time + offset_cycles * period_ns - 50.0;
+      fork
+        begin
+          #(launch_time - $realtime);
+          send_open(pick_destination(), int'($urandom % PHYS));
+        end
+      join_none
+      bit_reset(1'b0, 1'b1, 1'b0);
+      send_open(pick_destination(), int'($urandom % PHYS));
+      #(20 * period_ns);
+    endtask
+
+    task run_resets();
+      logic [31:0] value;
+      int          edges;
+      power_up();
+      configure(3000);
+      first = add_expander(8, 4);
+      add_drives(first, 4, 2);
+      attach_expander(0, first);
+      attach_drives();
+      stream_run = 1'b1;
+      rewalk();
+
+      // chip reset alone, with accesses on the first cycle after it
+      note("chip reset alone, with accesses on the first cycle after it");
+      #(($urandom % 2000) * 1.0);
+      chip_reset(200);
+      expect_register(REG_ID, 32'hFFFF_FFFF, CHIP_ID, "ID after the chip reset");
+      expect_register(REG_OWN_LO, 32'hFFFF_FFFF, 0, "OWN_ADDR_LO after the chip reset");
+      reconfigure();
+      stream_run = 1'b1;
+      rewalk();
+
+      // core reset alone, then link reset alone
+      note("core reset alone, then link reset alone");
+      bit_reset(1'b1, 1'b0, 1'b1);
+      wait_quiet();
+      rewalk();
+      bit_reset(1'b0, 1'b1, 1'b1);
+      rewalk();
+      check_routes();
+
+      // SPI frames cut short and with extra clocks
+      note("SPI frames cut short and with extra clocks");
+      write_register(REG_OWN_LO, own_address[31:0]);
+      spi.raw_frame({40'd0, 1'b0, REG_OWN_LO, ~own_address[31:0]}, 40, 20);
+      expect_register(REG_OWN_LO, 32'hFFFF_FFFF, own_address[31:0], "OWN_ADDR_LO after a cut frame");
+      spi.raw_frame({40'd0, 1'b1, REG_ID, 8'd0, 24'd0}, 48, 30);
+      expect_register(REG_ID, 32'hFFFF_FFFF, CHIP_ID, "ID after a cut read");
+      spi.raw_frame({35'd0, 1'b0, REG_IRQ_ENABLE, 32'h0000_0015, 5'b10101}, 45, -1);
+      expect_register(REG_IRQ_ENABLE, 32'h3F, 32'h15, "IRQ_ENABLE after a frame with extra clocks");
+      write_register(REG_IRQ_ENABLE, 32'h3F);
+
+      // every reset at once
+      note("every reset at once");
+      edges = spi.final_edges;
+      fork
+        begin
+          wait (spi.final_edges != edges);
+          reset_model($realtime, 1'b1);
+        end
+      join_none
+      spi.write_register(REG_CONTROL, 32'h3);
+      fork
+        spi.raw_frame({40'd0, 1'b0, REG_OWN_LO, 32'h1234_5678}, 40, 20);
+        begin
+          #2000ns;
+          chip_reset(200);
+        end
+      join
+      expect_register(REG_ID, 32'hFFFF_FFFF, CHIP_ID, "ID after all resets");
+      expect_register(REG_CONTROL, 32'hF, 0, "CONTROL after all resets");
+      expect_register(REG_OWN_LO, 32'hFFFF_FFFF, 0, "OWN_ADDR_LO after all resets");
+      reconfigure();
+      stream_run = 1'b1;
+      rewalk();
+
+      // chip reset at each core cycle after the last beat of an OPEN
+      note("chip reset at each core cycle after the last beat of an OPEN");
+      quiesce();
+      for (int k = 0; k < 18; k++) begin
+        @(posedge west_clk);
+        send_open(pick_destination(), int'($urandom % PHYS));
+        #(50.0 + k * 0.93 * period_ns);
+        chip_reset(200);
+        #(20 * period_ns);
+        send_open(pick_destination(), int'($urandom % PHYS));
+        #(300ns);
+      end
+      reconfigure();
+      rewalk();
+
+      // link reset at offsets around the end of an OPEN
+      note("link reset at offsets around the end of an OPEN");
+      for (int k = 0; k < 8; k++) begin
+        send_open(pick_destination(), int'($urandom % PHYS));
+        send_open(pick_destination(), int'($urandom % PHYS));
+        link_reset_at(-12 + 4 * k + int'($urandom % 3));
+      end
+      rewalk();
+      stream_run = 1'b1;
+      #20us;
+      drain();
+      read_register(REG_LOOKUP_COUNT, value);
+      if (value != 32'(board.answered_since_reset))
+        board.fail($sformatf("LOOKUP_COUNT %0d after the resets, decisions seen %0d", value, board.answered_since_reset));
+    endtask
+
+    // REGISTERS, TABLE READS DURING INSERTS, BIST
+    task check_rw(logic [6:0] address, logic [31:0] mask);
+      logic [31:0] patterns [5];
+      patterns[0] = 32'hFFFF_FFFF;
+      patterns[1] = 32'h0000_0000;
+      patterns[2] = 32'hA5A5_A5A5;
+      patterns[3] = 32'h5A5A_5A5A;
+      patterns[4] = $urandom;
+      foreach (patterns[i]) begin
+        write_register(address, patterns[i]);
+        expect_register(address, mask, patterns[i], "read back");
+      end
+    endtask
+
+    task check_irq_pin(string what);
+      logic [31:0] causes;
+      logic [31:0] enables;
+      read_register(REG_IRQ_STATUS, causes);
+      read_register(REG_IRQ_ENABLE, enables);
+      #(10 * period_ns);
+      if (irq !== |(causes[5:0] & enables[5:0]))
+        board.fail($sformatf("%s: irq %b with causes %h enables %h", what, irq, causes, enables));
+    endtask
+
+    task run_registers();
+      logic [31:0]  value;
+      logic [31:0]  count;
+      logic [63:0]  word;
+      logic [63:0]  stable [$];
+      bit           held;
+      power_up();
+
+      // reset values
+      note("reset values");
+      expect_register(REG_ID, 32'hFFFF_FFFF, CHIP_ID, "ID");
+      expect_register(REG_CONTROL, 32'hF, 0, "CONTROL");
+      expect_register(REG_IRQ_ENABLE, 32'h3F, 0, "IRQ_ENABLE");
+      expect_register(REG_OWN_HI, 32'hFFFF_FFFF, 0, "OWN_ADDR_HI");
+      expect_register(REG_OWN_LO, 32'hFFFF_FFFF, 0, "OWN_ADDR_LO");
+      expect_register(REG_SUBTRACTIVE, 32'h11F, 0, "SUBTRACTIVE");
+      expect_register(REG_SMP_TIMEOUT, 32'hFFFFF, 32'h10000, "SMP_TIMEOUT");
+      expect_register(REG_PHY_UP, 32'hFFFFFF, 0, "PHY_UP");
+      expect_register(REG_LOOKUP_COUNT, 32'hFFFF_FFFF, 0, "LOOKUP_COUNT");
+      expect_register(REG_REFUSED_COUNT, 32'hFFFF_FFFF, 0, "REFUSED_COUNT");
+      expect_register(REG_MALFORMED_COUNT, 32'hFFFF_FFFF, 0, "MALFORMED_COUNT");
+      expect_register(REG_SMP_DROP_COUNT, 32'hFFFF_FFFF, 0, "SMP_DROP_COUNT");
+      expect_register(REG_TABLE_SELECT, 32'hF01FF, 0, "TABLE_SELECT");
+      expect_register(REG_STATUS, 32'h1F9, 32'h081, "STATUS when idle");
+      check_irq_pin("after reset");
+      expect_register(7'h0F, 32'hFFFF_FFFF, 0, "unmapped 0x0F");
+      expect_register(7'h13, 32'hFFFF_FFFF, 0, "unmapped 0x13");
+      expect_register(7'h55, 32'hFFFF_FFFF, 0, "unmapped 0x55");
+      expect_register(7'h7F, 32'hFFFF_FFFF, 0, "unmapped 0x7F");
+
+      // read-write registers
+      note("read-write registers");
+      check_rw(REG_OWN_HI, 32'hFFFF_FFFF);
+      check_rw(REG_OWN_LO, 32'hFFFF_FFFF);
+      check_rw(REG_SUBTRACTIVE, 32'h11F);
+      check_rw(REG_SMP_TIMEOUT, 32'hFFFFF);
+      check_rw(REG_TABLE_SELECT, 32'hF01FF);
+      check_rw(REG_IRQ_ENABLE, 32'h3F);
+      check_irq_pin("with every cause enabled");
+
+      // read-only registers ignore writes
+      note("read-only registers ignore writes");
+      write_register(REG_ID, 32'h0);
+      write_register(REG_LOOKUP_COUNT, 32'hFFFF_FFFF);
+      write_register(REG_MALFORMED_COUNT, 32'h1234);
+      write_register(REG_PHY_UP, 32'hFFFF_FFFF);
+      write_register(REG_WALK_COUNT, 32'hFFFF_0000);
+      write_register(7'h0F, 32'hFFFF_FFFF);
+      expect_register(REG_ID, 32'hFFFF_FFFF, CHIP_ID, "ID after a write");
+      expect_register(REG_LOOKUP_COUNT, 32'hFFFF_FFFF, 0, "LOOKUP_COUNT after a write");
+      expect_register(REG_MALFORMED_COUNT, 32'hFFFF_FFFF, 0, "MALFORMED_COUNT after a write");
+      expect_register(REG_PHY_UP, 32'hFFFFFF, 0, "PHY_UP after a write");
+      expect_register(7'h0F, 32'hFFFF_FFFF, 0, "unmapped 0x0F after a write");
+
+      // walk_start reads 0 and counts one walk; bist_start without core_reset is ignored
+      note("walk_start reads 0 and counts one walk; bist_start without core_reset is ignored");
+      read_register(REG_WALK_COUNT, count);
+      write_register(REG_IRQ_STATUS, 32'h3F);
+      write_register(REG_CONTROL, 32'h8);
+      expect_register(REG_CONTROL, 32'hF, 0, "CONTROL after walk_start");
+      wait_quiet();
+      expect_register(REG_WALK_COUNT, 32'hFFFF_FFFF, count + 1, "WALK_COUNT after walk_start");
+      write_register(REG_CONTROL, 32'h4);
+      expect_register(REG_CONTROL, 32'hF, 0, "CONTROL after bist_start alone");
+      #(20us);
+      expect_register(REG_STATUS, 32'h18, 0, "STATUS after bist_start alone");
+
+      // interrupt causes clear on a write of one
+      note("interrupt causes clear on a write of one");
+      write_register(REG_IRQ_STATUS, 32'h3F);
+      expect_register(REG_IRQ_STATUS, 32'h3F, 0, "IRQ_STATUS after clearing");
+      check_irq_pin("with no cause");
+      west.push_urgent(raw_message({144'd0, 16'h0001}, 1));
+      wait_urgent_sent();
+      #(1us);
+      expect_register(REG_IRQ_STATUS, 32'h3F, 32'h4, "IRQ_STATUS after a malformed message");
+      check_irq_pin("malformed cause");
+      write_register(REG_IRQ_ENABLE, 32'h3B);
+      check_irq_pin("malformed cause masked");
+      write_register(REG_IRQ_STATUS, 32'h4);
+      expect_register(REG_IRQ_STATUS, 32'h3F, 0, "IRQ_STATUS after clearing malformed");
+      expect_register(REG_MALFORMED_COUNT, 32'hFFFF_FFFF, 1, "MALFORMED_COUNT");
+      check_irq_pin("cleared");
+
+      // table reads at full SPI rate while a walk inserts
+      note("table reads at full SPI rate while a walk inserts");
+      configure(3000);
+      first = add_expander(40, 4);
+      add_drives(first, 4, 6);
+      second = add_expander(8, 4);
+      add_drives(second, 4, 2);
+      attach_expander(0, first);
+      attach_expander(1, second);
+      attach_drives();
+      stream_run = 1'b1;
+      rewalk();
+      check_routes(1'b1);
+      for (int i = 0; i < 3; i++)
+        stable.push_back({4'h5, tables.route[0].address[i]});
+      add_drives(first, 10, 24);
+      walk_baseline(count);
+      predict_walk();
+      send_broadcast(1);
+      for (int k = 0; k < 6; k++) begin
+        read_table(TABLE_ROUTE + (k % 4), k % 3, word);
+        if (!word[60] || word[59:0] != tables.route[0].address[k % 3])
+          board.fail($sformatf("route entry %0d of phy %0d reads %h during a walk", k % 3, k % 4, word));
+        held = 1'b0;
+        for (int w = 0; w < WAYS; w++) begin
+          read_table(w, int'(way_index(stable[k % 3][59:0], w)), word);
+          if (word == {1'b1, 3'd0, stable[k % 3][59:0]})
+            held = 1'b1;
+        end
+        if (!held)
+          board.fail($sformatf("no hash way holds %h during a walk", stable[k % 3]));
+      end
+      wait_walk(count, 600);
+      check_routes();
+
+      // BIST with the core held in reset, then lookups and a walk
+      note("BIST with the core held in reset, then lookups and a walk");
+      walk_baseline(count);
+      bit_reset_hold();
+      write_register(REG_CONTROL, 32'h5);
+      expect_register(REG_CONTROL, 32'hF, 32'h1, "CONTROL during BIST");
+      for (int poll = 0; poll < 60; poll++) begin
+        read_register(REG_STATUS, value);
+        if (value[STATUS_BIST_DONE])
+          break;
+        #(2us);
+      end
+      if (!value[STATUS_BIST_DONE] || value[STATUS_BIST_FAIL])
+        board.fail($sformatf("BIST ends with STATUS %h", value));
+      expect_register(REG_IRQ_STATUS, 32'h10, 32'h10, "bist_done cause");
+      fork
+        begin
+          #(50.0 + 39 * 100.0 - 10.0);
+          board.level_now = LEVEL_OPTIONAL;
+        end
+      join_none
+      spi.write_register(REG_CONTROL, 0);
+      wait_west_ready();
+      board.walk_commit();
+      predict_walk();
+      wait_walk(count, 300);
+      rewalk();
+      check_routes();
+      drain();
+      probe_devices();
+      check_counters();
+    endtask
+
+    // core held in reset for BIST
+    task bit_reset_hold();
+      int edges;
+      edges = spi.final_edges;
+      fork
+        begin
+          wait (spi.final_edges != edges);
+          reset_model($realtime, 1'b1);
+        end
+      join_none
+      spi.write_register(REG_CONTROL, 32'h1);
+      #(40 * period_ns);
+    endtask
+
+    // Model side of a register-bit reset, from the last SPI edge of the frame that sets it.
+    task reset_model(realtime set_edge, bit core);
+      board.reset_begins(set_edge, 20);
+      board.level_now = LEVEL_OPTIONAL;
+      board.clear_attach(set_edge + 60 * period_ns);
+      if (core) begin
+        tables.clear();
+        board.tables_cleared();
+      end
+      board.reset_recheck(set_edge, 20);
+      #(40 * period_ns);
+      board.level_now = LEVEL_FORBIDDEN;
+    endtask
+
+    // HASH FILL, A FULL SET AND LOOKUPS AROUND INSERTS
+    task run_hash();
+      logic [31:0]  count;
+      logic [59:0]  kernel [$];
+      logic [59:0]  base;
+      logic [59:0]  colliding [$];
+      logic [59:0]  offset;
+      logic [63:0]  word;
+      bit           fresh_slots;
+      bit           distinct;
+      int           hits;
+      int           fill_per_port;
+      power_up();
+      configure(20000);
+      if (!$value$plusargs("fill=%d", fill_per_port))
+        fill_per_port = 240;
+      first = add_expander(4 + fill_per_port, 4);
+      add_drives(first, 4, fill_per_port);
+      second = add_expander(9 + fill_per_port, 4);
+      add_drives(second, 4, fill_per_port);
+      attach_expander(0, first);
+      attach_expander(1, second);
+      attach_drives();
+
+      // five more addresses that share all four way indexes, in slots no other device can take
+      index_kernel(kernel);
+      if (kernel.size() < 24)
+        board.fail($sformatf("index kernel of dimension %0d", kernel.size()));
+      for (int attempt = 0; attempt < 1000; attempt++) begin
+        base = {28'($urandom), $urandom};
+        fresh_slots = 1'b1;
+        for (int w = 0; w < WAYS; w++)
+          if (slot_count[w][way_index(base, w)] != 0)
+            fresh_slots = 1'b0;
+        if (fresh_slots)
+          break;
+      end
+      colliding.push_back(base);
+      while (colliding.size() < 5) begin
+        offset = '0;
+        foreach (kernel[i])
+          if ($urandom % 2)
+            offset = offset ^ kernel[i];
+        distinct = 1'b1;
+        foreach (colliding[i])
+          if (colliding[i] == (base ^ offset))
+            distinct = 1'b0;
+        if (distinct)
+          colliding.push_back(base ^ offset);
+      end
+      foreach (colliding[i]) begin
+        if (all_indexes(colliding[i]) != all_indexes(base))
+          board.fail("kernel offset moves a way index");
+        second.connect(spare_phy(second), DEVICE_END, {4'h5, colliding[i]});
+        known_devices.push_back({4'h5, colliding[i]});
+        board.uncertain[colliding[i]] = 1'b1;
+      end
+
+      // fill with lookups aimed at the devices just reported
+      write_register(REG_IRQ_ENABLE, 32'h01);
+      hammer = 1'b1;
+      stream_mode = 1;
+      stream_spacing = 2;
+      stream_run = 1'b1;
+      walk_baseline(count);
+      announce_phys();
+      predict_walk();
+      wait_walk(count, 4500);
+      hammer = 1'b0;
+      stream_mode = 0;
+      stream_spacing = 0;
+      expect_register(REG_REFUSED_COUNT, 32'hFFFF_FFFF, 1, "REFUSED_COUNT after the fill");
+      expect_register(REG_IRQ_STATUS, 32'h01, 32'h01, "refused cause");
+      if (irq !== 1'b1)
+        board.fail("irq low with the refused cause set and enabled");
+      check_routes(1'b0, 6);
+      drain();
+      probe_devices();
+
+      // exactly four of the five hold a way
+      hits = 0;
+      foreach (colliding[i])
+        if (board.last_code.exists({4'h5, colliding[i]}) && board.last_code[{4'h5, colliding[i]}] == RESULT_TABLE * 32 + 1)
+          hits++;
+      if (hits != 4)
+        board.fail($sformatf("%0d of five addresses in one full set route by the table", hits));
+      for (int w = 0; w < WAYS; w++) begin
+        read_table(w, int'(way_index(base, w)), word);
+        distinct = 1'b0;
+        foreach (colliding[i])
+          if (word == {1'b1, 3'd1, colliding[i]})
+            distinct = 1'b1;
+        if (!distinct)
+          board.fail($sformatf("hash way %0d index %0d reads %h", w, way_index(base, w), word));
+      end
+      write_register(REG_IRQ_STATUS, 32'h01);
+      check_irq_pin("refused cause cleared");
+    endtask
+
+    // SMP TIMEOUTS, SHORT, ERROR, LONG, LATE AND STALE RESPONSES
+    task clear_behaviour();
+      topo.answer_mode.delete();
+      topo.withheld.delete();
+      topo.late.delete();
+      topo.seen.delete();
+    endtask
+
+    task expect_drops(logic [31:0] baseline, string what);
+      while (outgoing.size() > 0 || west.urgent.size() > 0)
+        #1us;
+      #2us;
+      expect_register(REG_SMP_DROP_COUNT, 32'hFFFF_FFFF, baseline + 32'(expected_drops), what);
+    endtask
+
+    task run_smp();
+      logic [31:0] count;
+      logic [31:0] drops;
+      logic [63:0] removed;
+      power_up();
+      configure(1200);
+      first = add_expander(12, 4);
+      add_drives(first, 4, 3);
+      third = add_expander(4, 1);
+      third.connect(0, DEVICE_EXPANDER, first.address);
+      add_drives(third, 1, 2);
+      first.connect(7, DEVICE_END, new_address());
+      first.connect(8, DEVICE_EXPANDER, third.address);
+      second = add_expander(7, 4);
+      add_drives(second, 4, 2);
+      attach_expander(0, first);
+      attach_expander(1, second);
+      attach_drives();
+
+      topo.answer_mode[request_key(first.address, 1'b0, 0)] = ANSWER_SHORT;
+      topo.answer_mode[request_key(first.address, 1'b1, 4)] = ANSWER_LONG;
+      topo.answer_mode[request_key(first.address, 1'b1, 7)] = ANSWER_ERROR;
+      topo.withheld[request_key(third.address, 1'b1, 1)] = 1;
+      topo.late[request_key(third.address, 1'b1, 1)] = 1;
+      topo.answer_mode[request_key(third.address, 1'b1, 2)] = ANSWER_STALE_FIRST;
+      topo.answer_mode[request_key(second.address, 1'b0, 0)] = ANSWER_ERROR;
+
+      read_register(REG_SMP_DROP_COUNT, drops);
+      expected_drops = 0;
+      stream_run = 1'b1;
+      walk_baseline(count);
+      announce_phys();
+      predict_walk();
+      wait_walk(count, 600);
+      check_routes();
+      expect_drops(drops, "SMP_DROP_COUNT after late and stale chunks");
+      expect_register(REG_IRQ_STATUS, 32'h20, 32'h20, "smp_drop cause");
+
+      // chunks for slots with nothing outstanding
+      note("chunks for slots with nothing outstanding");
+      for (int slot = 0; slot < 4; slot++) begin
+        west.push_urgent(smp_chunk(slot, 1'($urandom), slot, slot % 2, 64'h4110_0000_0000_0000, 2 + 2 * slot));
+        expected_drops++;
+      end
+      expect_drops(drops, "SMP_DROP_COUNT after chunks for free slots");
+
+      // a request never answered: no sweep, walk_incomplete, tables kept
+      note("a request never answered: no sweep, walk_incomplete, tables kept");
+      clear_behaviour();
+      removed = first.attached[4];
+      first.disconnect(4);
+      topo.withheld[request_key(first.address, 1'b1, 5)] = 3;
+      walk_baseline(count);
+      predict_walk();
+      if (walk_complete_expected)
+        board.fail("model expects a complete walk with a request withheld");
+      write_register(REG_CONTROL, 32'h8);
+      wait_walk(count, 600);
+      expect_register(REG_IRQ_STATUS, 32'h02, 32'h02, "walk_incomplete cause");
+      check_routes();
+
+      clear_behaviour();
+      walk_baseline(count);
+      predict_walk();
+      write_register(REG_CONTROL, 32'h8);
+      wait_walk(count, 600);
+      check_routes();
+      drain();
+      probe_devices();
+      expect_drops(drops, "SMP_DROP_COUNT at the end");
+    endtask
+
+    // LOOKUP CORNERS AND MALFORMED MESSAGES
+    task directed_open(logic [63:0] destination, int source);
+      send_open(destination, source);
+    endtask
+
+    task run_lookups();
+      logic [31:0] count;
+      logic [31:0] walks;
+      logic [63:0] device;
+      logic [63:0] drive;
+      logic [63:0] old_address;
+      logic [63:0] new_address_value;
+      logic [159:0] body;
+      power_up();
+      configure(3000);
+      first = add_expander(8, 4);
+      add_drives(first, 4, 3);
+      attach_expander(0, first);
+      attach_drives();
+      rewalk();
+      device = first.attached[4];
+      drive = phy_address[23];
+
+      // source phy 23, tag 255, direct hit on phy 23
+      note("source phy 23, tag 255, direct hit on phy 23");
+      write_register(REG_SUBTRACTIVE, 32'h100 | 32'd9);
+      board.next_tag = 8'd255;
+      directed_open(drive, 23);
+      directed_open(device, 23);
+      directed_open({4'h5, 28'($urandom), $urandom}, 23);
+      drain();
+      if (!board.last_code.exists(drive) || board.last_code[drive] != RESULT_DIRECT * 32 + 23)
+        board.fail("OPEN from phy 23 with tag 255 to the drive on phy 23 not routed direct");
+
+      // own address, and unmatched OPENs from and not from the subtractive phy
+      note("own address, and unmatched OPENs from and not from the subtractive phy");
+      write_register(REG_SUBTRACTIVE, 32'h100 | 32'd23);
+      #(50 * period_ns);
+      directed_open(own_address, 23);
+      directed_open(own_address, 0);
+      directed_open({4'h5, 28'($urandom), $urandom}, 23);
+      directed_open({4'h5, 28'($urandom), $urandom}, 22);
+      directed_open({$urandom, $urandom}, 23);
+      drain();
+      write_register(REG_SUBTRACTIVE, 32'h017);
+      #(50 * period_ns);
+      directed_open({4'h5, 28'($urandom), $urandom}, 4);
+      directed_open(own_address, 4);
+      drain();
+      write_register(REG_SUBTRACTIVE, 32'h100 | 32'd5);
+      #(50 * period_ns);
+
+      // NAA nibble and all 64 bits of the direct compare
+      note("NAA nibble and all 64 bits of the direct compare");
+      for (int n = 0; n < 16; n++) begin
+        directed_open({4'(n), device[59:0]}, int'($urandom % PHYS));
+        directed_open({4'(n), own_address[59:0]}, int'($urandom % PHYS));
+        directed_open({4'(n), drive[59:0]}, int'($urandom % PHYS));
+      end
+      for (int b = 0; b < 64; b += 7) begin
+        directed_open(drive ^ (64'd1 << b), 5);
+        directed_open(own_address ^ (64'd1 << b), 6);
+      end
+      drain();
+
+      // link state, device type and the lowest of two phys
+      note("link state, device type and the lowest of two phys");
+      old_address = new_address();
+      set_phy(12, 1'b0, DEVICE_END, old_address);
+      set_phy(13, 1'b1, DEVICE_NONE, old_address);
+      set_phy(14, 1'b1, 3, old_address);
+      wait_urgent_sent();
+      #(20 * period_ns);
+      directed_open(old_address, 2);
+      drain();
+      set_phy(15, 1'b1, DEVICE_END, old_address);
+      set_phy(16, 1'b1, DEVICE_EXPANDER, old_address);
+      wait_urgent_sent();
+      #(20 * period_ns);
+      directed_open(old_address, 2);
+      set_phy(12, 1'b1, DEVICE_END, old_address);
+      wait_urgent_sent();
+      #(20 * period_ns);
+      directed_open(old_address, 2);
+      drain();
+
+      // address change under traffic: old or new, never a mix
+      note("address change under traffic: old or new, never a mix");
+      new_address_value = new_address();
+      focus.delete();
+      focus.push_back(old_address);
+      focus.push_back(new_address_value);
+      focus.push_back({old_address[63:32], new_address_value[31:0]});
+      focus.push_back({new_address_value[63:32], old_address[31:0]});
+      stream_mode = 1;
+      stream_run = 1'b1;
+      for (int k = 0; k < 12; k++) begin
+        #(200.0 + ($urandom % 300));
+        set_phy(12, 1'b1, DEVICE_END, (k % 2) ? old_address : new_address_value);
+        set_phy(15, k % 3 != 0, DEVICE_END, (k % 2) ? new_address_value : old_address);
+      end
+      #2us;
+      drain();
+      stream_mode = 0;
+
+      // malformed messages, each followed by a lookup
+      note("malformed messages, each followed by a lookup");
+      read_register(REG_WALK_COUNT, walks);
+      write_register(REG_IRQ_STATUS, 32'h3F);
+      for (int k = 0; k < 17; k++) begin
+        body = {$urandom, $urandom, $urandom, $urandom, $urandom};
+        case (k)
+          0:  west.push_urgent(raw_message({body[159:16], 2'b00, 8'h11, 5'd3, 1'b0}, 4));
+          1:  west.push_urgent(raw_message({body[159:16], 2'b00, 8'h12, 5'd3, 1'b0}, 6));
+          2:  west.push_urgent(raw_message({body[159:16], 2'b00, 8'h13, 5'd3, 1'b0}, 1));
+          3:  west.push_urgent(raw_message({body[159:16], 2'b00, 8'h14, 5'd24, 1'b0}, 5));
+          4:  west.push_urgent(raw_message({body[159:16], 2'b00, 8'h15, 5'd31, 1'b0}, 5));
+          5:  west.push_urgent(raw_message({body[159:16], 2'b00, 8'h16, 5'd3, 1'b1}, 5));
+          6:  west.push_urgent(raw_message({body[159:16], 2'b01, 5'd9, 1'b1, 2'd1, 6'd0}, 3));
+          7:  west.push_urgent(raw_message({body[159:16], 2'b01, 5'd25, 1'b1, 2'd1, 6'd0}, 5));
+          8:  west.push_urgent(raw_message({body[159:16], 2'b01, 5'd9, 1'b1, 2'd1, 6'd4}, 5));
+          9:  west.push_urgent(raw_message({body[159:16], 2'b10, 5'd3, 9'd0}, 2));
+          10: west.push_urgent(raw_message({body[159:16], 2'b10, 5'd24, 9'd0}, 1));
+          11: west.push_urgent(raw_message({body[159:16], 2'b10, 5'd3, 9'd256}, 1));
+          12: west.push_urgent(raw_message({body[159:16], 2'b11, 3'd1, 1'b0, 7'd0, 1'b1, 2'b00}, 1));
+          13: west.push_urgent(raw_message({body[159:16], 2'b11, 3'd1, 1'b0, 7'd0, 1'b1, 2'b00}, 6));
+          14: west.push_urgent(raw_message({body[159:16], 2'b11, 3'd1, 1'b0, 7'd0, 1'b1, 2'b10}, 3));
+          15: west.push_urgent(raw_message({body[159:16], 2'b00, 8'h17, 5'd3, 1'b0}, 8));
+          default: west.push_urgent(raw_message({body[159:16], 2'b01, 5'd9, 1'b1, 2'd1, 6'd0}, 10));
+        endcase
+        directed_open(pick_destination(), int'($urandom % PHYS));
+        wait_west_idle();
+      end
+      #(20us);
+      drain();
+      expect_register(REG_MALFORMED_COUNT, 32'hFFFF_FFFF, 32'(board.malformed_sent), "MALFORMED_COUNT");
+      expect_register(REG_IRQ_STATUS, 32'h04, 32'h04, "malformed cause");
+      expect_register(REG_WALK_COUNT, 32'hFFFF_FFFF, walks, "WALK_COUNT after malformed messages");
+      check_counters();
+    endtask
+
+    // ONE-BEAT BURSTS DURING A SWEEP, LOOKUPS WITH SPI READS AND INSERTS
+    task run_stress();
+      logic [31:0] count;
+      power_up();
+      configure(3000);
+      standard_topology(6);
+      stream_run = 1'b1;
+      rewalk();
+      check_routes();
+
+      first.disconnect(4);
+      first.disconnect(5);
+      second.disconnect(4);
+      walk_baseline(count);
+      predict_walk();
+      stream_run = 1'b0;
+      sweep_seen = 1'b0;
+      burst_run = 1'b1;
+      send_broadcast(3);
+      fork
+        for (int k = 0; burst_run; k++) begin
+          if (k % 16 == 15)
+            send_open(pick_destination(), int'($urandom % PHYS));
+          else
+            west.push_urgent(raw_message({144'd0, 2'b00, 8'(k), 5'd1, 1'b0}, 1));
+          while (west.urgent.size() > 2)
+            @(posedge west_clk);
+        end
+        begin
+          wait_walk(count, 600);
+          burst_run = 1'b0;
+        end
+      join
+      if (sweep_seen)
+        note("one-beat burst over the walk, sweep seen in STATUS");
+      else
+        note("one-beat burst over the walk, sweep too short for a STATUS poll");
+      check_routes();
+      drain();
+      expect_register(REG_MALFORMED_COUNT, 32'hFFFF_FFFF, 32'(board.malformed_sent), "MALFORMED_COUNT after the burst");
+
+      // inserts under full-rate lookups and SPI reads
+      note("inserts under full-rate lookups and SPI reads");
+      for (int k = 0; k < 12; k++)
+        first.connect(spare_phy(first), DEVICE_END, new_address());
+      stream_run = 1'b1;
+      background_run = 1'b1;
+      fork
+        background_reads();
+        begin
+          full_walk(600);
+          background_run = 1'b0;
+        end
+      join
+      check_routes();
+      drain();
+      probe_devices();
+      check_counters();
+    endtask
+
+
+  endclass
+
+  bench_control control;
+
+  // WATCHDOG
+  initial begin
+    #5ms;
+    $display("BENCH FAIL watchdog expired in test %s", test_name);
+    $finish;
+  end
+
+  // MAIN
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 8.51;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($urandom(seed));
+    west_phase_ns = ($urandom % 1000) / 100.0;
+    board = new(period_ns);
+    topo = new();
+    tables = new();
+    $display("test %s seed %0d core period %0.3f ns west phase %0.2f ns", test_name, seed, period_ns, west_phase_ns);
+    fork
+      forever #(period_ns / 2.0) core_clk = ~core_clk;
+      begin
+        #(west_phase_ns);
+        forever #5ns west_clk = ~west_clk;
+      end
+    join_none
+    control = new();
+    case (test_name)
+      "workload":  control.run_workload();
+      "discovery": control.run_discovery();
+      "broadcast": control.run_broadcast();
+      "resets":    control.run_resets();
+      "registers": control.run_registers();
+      "hash":      control.run_hash();
+      "smp":       control.run_smp();
+      "lookups":   control.run_lookups();
+      "stress":    control.run_stress();
+      default:     board.fail($sformatf("unknown test %s", test_name));
+    endcase
+    control.drain();
+    $display("OPENs offered %0d, decisions %0d, worst latency %0.2f core cycles over %0d", board.offered,
+             board.answered, board.worst_latency, board.latency_samples);
+    if (board.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", board.errors);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,415 @@
+package ert_model_pkg;
+
+  localparam int PHYS = 24;
+  localparam int WAYS = 4;
+  localparam int SETS = 512;
+  localparam int ROUTE_INDEXES = 256;
+  localparam int OWN_TARGET = 31;
+
+  localparam int RESULT_DIRECT = 0;
+  localparam int RESULT_TABLE = 1;
+  localparam int RESULT_SUBTRACTIVE = 2;
+  localparam int RESULT_REJECT = 3;
+
+  localparam int DEVICE_NONE = 0;
+  localparam int DEVICE_END = 1;
+  localparam int DEVICE_EXPANDER = 2;
+
+  // response behaviour of one request key
+  localparam int ANSWER_NORMAL = 0;
+  localparam int ANSWER_ERROR = 1;
+  localparam int ANSWER_SHORT = 2;
+  localparam int ANSWER_LONG = 3;
+  localparam int ANSWER_STALE_FIRST = 4;
+
+  // HASH INDEX
+  function automatic logic [59:0] rotate_left_60(logic [59:0] value, int amount);
+    logic [119:0] doubled;
+    int shift;
+    doubled = {value, value};
+    shift = amount % 60;
+    return doubled[60 - shift +: 60];
+  endfunction
+
+  function automatic logic [8:0] way_index(logic [59:0] address, int way);
+    logic [59:0] r;
+    r = rotate_left_60(address, 13 * way);
+    return r[8:0] ^ r[17:9] ^ r[26:18] ^ r[35:27] ^ r[44:36] ^ r[53:45] ^ {3'b000, r[59:54]};
+  endfunction
+
+  function automatic logic [35:0] all_indexes(logic [59:0] address);
+    return {way_index(address, 3), way_index(address, 2), way_index(address, 1), way_index(address, 0)};
+  endfunction
+
+  // Basis of the addresses that leave all four way indexes unchanged, by elimination over GF(2).
+  function automatic void index_kernel(ref logic [59:0] basis[$]);
+    logic [35:0] pivot_image [36];
+    logic [59:0] pivot_combination [36];
+    bit          pivot_used [36];
+    logic [35:0] image;
+    logic [59:0] combination;
+    bit          stored;
+    basis.delete();
+    for (int b = 0; b < 36; b++) begin
+      pivot_image[b] = '0;
+      pivot_combination[b] = '0;
+      pivot_used[b] = 1'b0;
+    end
+    for (int j = 0; j < 60; j++) begin
+      combination = 60'd1 << j;
+      image = all_indexes(combination);
+      stored = 1'b0;
+      for (int b = 35; b >= 0; b--) begin
+        if (!stored && image[b]) begin
+          if (pivot_used[b]) begin
+            image = image ^ pivot_image[b];
+            combination = combination ^ pivot_combination[b];
+          end else begin
+            pivot_used[b] = 1'b1;
+            pivot_image[b] = image;
+            pivot_combination[b] = combination;
+            stored = 1'b1;
+          end
+        end
+      end
+      if (!stored)
+        basis.push_back(combination);
+    end
+  endfunction
+
+  // HASH TABLE
+  class hash_model;
+    logic [63:0] entry [WAYS][SETS];
+    int          refused;
+
+    function new();
+      clear();
+      refused = 0;
+    endfunction
+
+    function void clear();
+      for (int w = 0; w < WAYS; w++)
+        for (int i = 0; i < SETS; i++)
+          entry[w][i] = '0;
+    endfunction
+
+    function int holder(logic [59:0] address);
+      logic [63:0] word;
+      for (int w = 0; w < WAYS; w++) begin
+        word = entry[w][way_index(address, w)];
+        if (word[63] && word[59:0] == address)
+          return w;
+      end
+      return -1;
+    endfunction
+
+    function int port_of(logic [59:0] address);
+      int w;
+      w = holder(address);
+      if (w < 0)
+        return -1;
+      return int'(entry[w][way_index(address, w)][62:60]);
+    endfunction
+
+    function int insert(logic [59:0] address, int port);
+      int w;
+      logic [8:0] index;
+      w = holder(address);
+      if (w >= 0) begin
+        index = way_index(address, w);
+        entry[w][index][62:60] = 3'(port);
+        return w;
+      end
+      for (w = 0; w < WAYS; w++) begin
+        index = way_index(address, w);
+        if (!entry[w][index][63]) begin
+          entry[w][index] = {1'b1, 3'(port), address};
+          return w;
+        end
+      end
+      refused++;
+      return -1;
+    endfunction
+
+    function void remove(logic [59:0] address, int port);
+      logic [8:0] index;
+      for (int w = 0; w < WAYS; w++) begin
+        index = way_index(address, w);
+        if (entry[w][index][63] && entry[w][index][59:0] == address && entry[w][index][62:60] == 3'(port)) begin
+          entry[w][index] = '0;
+          return;
+        end
+      end
+    endfunction
+
+    // every valid entry as address to port
+    function void contents(ref int map[logic [59:0]]);
+      map.delete();
+      for (int w = 0; w < WAYS; w++)
+        for (int i = 0; i < SETS; i++)
+          if (entry[w][i][63])
+            map[entry[w][i][59:0]] = int'(entry[w][i][62:60]);
+    endfunction
+  endclass
+
+  // ROUTE TABLE OF ONE WIDE PORT
+  class route_table;
+    logic [59:0] address [ROUTE_INDEXES];
+    bit          valid [ROUTE_INDEXES];
+    bit          found [ROUTE_INDEXES];
+    bit          fresh [ROUTE_INDEXES];   // placed by the model, not yet read back
+
+    function new();
+      clear();
+    endfunction
+
+    function void clear();
+      for (int i = 0; i < ROUTE_INDEXES; i++) begin
+        address[i] = '0;
+        valid[i] = 1'b0;
+        found[i] = 1'b0;
+        fresh[i] = 1'b0;
+      end
+    endfunction
+
+    function int position(logic [59:0] device);
+      for (int i = 0; i < ROUTE_INDEXES; i++)
+        if (valid[i] && address[i] == device)
+          return i;
+      return -1;
+    endfunction
+
+    // Indexes written by the model stay marked until a read of the chip's table confirms them.
+    function void begin_walk();
+      for (int i = 0; i < ROUTE_INDEXES; i++)
+        found[i] = 1'b0;
+    endfunction
+
+    // returns 1 when the device needs a hash insert
+    function bit record(logic [59:0] device);
+      int i;
+      i = position(device);
+      if (i >= 0) begin
+        found[i] = 1'b1;
+        return 1'b0;
+      end
+      for (i = 0; i < ROUTE_INDEXES; i++)
+        if (!valid[i]) begin
+          address[i] = device;
+          valid[i] = 1'b1;
+          found[i] = 1'b1;
+          fresh[i] = 1'b1;
+          return 1'b1;
+        end
+      return 1'b0;
+    endfunction
+
+    function void sweep(ref logic [59:0] removed[$]);
+      removed.delete();
+      for (int i = 0; i < ROUTE_INDEXES; i++)
+        if (valid[i] && !found[i]) begin
+          removed.push_back(address[i]);
+          valid[i] = 1'b0;
+        end
+    endfunction
+
+    function int highest();
+      for (int i = ROUTE_INDEXES - 1; i >= 0; i--)
+        if (valid[i])
+          return i;
+      return -1;
+    endfunction
+  endclass
+
+  // TOPOLOGY BEHIND THE TABLE-ROUTING PHYS
+  class expander_node;
+    logic [63:0] address;
+    int          phy_count;
+    int          device_type [];
+    int          link_rate [];
+    logic [63:0] attached [];
+
+    function new(logic [63:0] address, int phy_count);
+      this.address = address;
+      this.phy_count = phy_count;
+      device_type = new[phy_count];
+      link_rate = new[phy_count];
+      attached = new[phy_count];
+      for (int p = 0; p < phy_count; p++) begin
+        device_type[p] = DEVICE_NONE;
+        link_rate[p] = 0;
+        attached[p] = '0;
+      end
+    endfunction
+
+    function void connect(int phy, int kind, logic [63:0] device, int rate = 10);
+      device_type[phy] = kind;
+      link_rate[phy] = rate;
+      attached[phy] = device;
+    endfunction
+
+    function void disconnect(int phy);
+      device_type[phy] = DEVICE_NONE;
+      link_rate[phy] = 1;
+      attached[phy] = '0;
+    endfunction
+  endclass
+
+  function automatic logic [71:0] request_key(logic [63:0] target, bit discover, int phy);
+    return {target, discover, 7'(phy)};
+  endfunction
+
+  class topology;
+    expander_node nodes [$];
+    int           answer_mode [logic [71:0]];
+    int           withheld [logic [71:0]];    // requests of this key left unanswered
+    int           late [logic [71:0]];        // of those, answered after the timer
+    int           seen [logic [71:0]];
+    int           reached [logic [63:0]];  // wide port of each expander walked
+
+    function expander_node find(logic [63:0] address);
+      foreach (nodes[i])
+        if (nodes[i].address == address)
+          return nodes[i];
+      return null;
+    endfunction
+
+    function expander_node add(logic [63:0] address, int phy_count);
+      expander_node node;
+      node = new(address, phy_count);
+      nodes.push_back(node);
+      return node;
+    endfunction
+
+    function int mode_of(logic [71:0] key);
+      if (answer_mode.exists(key))
+        return answer_mode[key];
+      return ANSWER_NORMAL;
+    endfunction
+
+    function bit never_answered(logic [71:0] key);
+      return withheld.exists(key) && withheld[key] >= 3 && !late.exists(key);
+    endfunction
+
+    // Devices that a walk records, as {port, address bits 59:0}, and whether it completes.
+    function void walk(logic [63:0] own_address, bit port_attached [2], logic [63:0] port_expander [2],
+                       ref logic [60:0] devices[$], output bit complete);
+      logic [63:0] listed [$];
+      int          listed_port [$];
+      expander_node node;
+      logic [63:0] device;
+      bit          known;
+      int          kind;
+      int          position;
+      devices.delete();
+      complete = 1'b1;
+      for (int w = 0; w < 2; w++)
+        if (port_attached[w]) begin
+          known = 1'b0;
+          foreach (listed[i])
+            if (listed[i] == port_expander[w])
+              known = 1'b1;
+          if (!known) begin
+            listed.push_back(port_expander[w]);
+            listed_port.push_back(w);
+          end
+        end
+      position = 0;
+      reached.delete();
+      while (position < listed.size()) begin
+        reached[listed[position]] = listed_port[position];
+        node = find(listed[position]);
+        if (never_answered(request_key(listed[position], 1'b0, 0)))
+          complete = 1'b0;
+        else if (node != null && mode_of(request_key(listed[position], 1'b0, 0)) != ANSWER_ERROR) begin
+          for (int p = 0; p < node.phy_count; p++) begin
+            if (never_answered(request_key(node.address, 1'b1, p))) begin
+              complete = 1'b0;
+              continue;
+            end
+            if (mode_of(request_key(node.address, 1'b1, p)) == ANSWER_ERROR)
+              continue;
+            kind = node.device_type[p];
+            device = node.attached[p];
+            if (node.link_rate[p] < 8 || kind < 1)
+              continue;
+            if (device == own_address || device[63:60] != 4'h5)
+              continue;
+            known = 1'b0;
+            foreach (listed[i])
+              if (listed[i] == device)
+                known = 1'b1;
+            if (known)
+              continue;
+            known = 1'b0;
+            foreach (devices[i])
+              if (devices[i] == {1'(listed_port[position]), device[59:0]})
+                known = 1'b1;
+            if (!known)
+              devices.push_back({1'(listed_port[position]), device[59:0]});
+            if (kind == DEVICE_EXPANDER) begin
+              listed.push_back(device);
+              listed_port.push_back(listed_port[position]);
+            end
+          end
+        end
+        position++;
+      end
+    endfunction
+  endclass
+
+  // TABLES AS THE WALK LEAVES THEM
+  class table_model;
+    hash_model  hash;
+    route_table route [2];
+
+    function new();
+      hash = new();
+      route[0] = new();
+      route[1] = new();
+    endfunction
+
+    function void clear();
+      hash.clear();
+      route[0].clear();
+      route[1].clear();
+    endfunction
+
+    function void apply_walk(logic [60:0] devices[$], bit complete);
+      logic [59:0] removed [$];
+      int          port;
+      route[0].begin_walk();
+      route[1].begin_walk();
+      foreach (devices[i]) begin
+        port = int'(devices[i][60]);
+        if (route[port].record(devices[i][59:0]))
+          void'(hash.insert(devices[i][59:0], port));
+      end
+      if (!complete)
+        return;
+      for (int w = 0; w < 2; w++) begin
+        route[w].sweep(removed);
+        foreach (removed[i])
+          hash.remove(removed[i], w);
+      end
+    endfunction
+  endclass
+
+  // LOOKUP
+  function automatic int lookup_code(logic [63:0] destination, int source, logic [63:0] own_address,
+                                     bit subtractive_enable, int subtractive_phy,
+                                     bit attached [PHYS], logic [63:0] attached_address [PHYS],
+                                     int table_port);
+    if (destination == own_address)
+      return RESULT_DIRECT * 32 + OWN_TARGET;
+    for (int p = 0; p < PHYS; p++)
+      if (attached[p] && attached_address[p] == destination)
+        return RESULT_DIRECT * 32 + p;
+    if (destination[63:60] == 4'h5 && table_port >= 0)
+      return RESULT_TABLE * 32 + table_port;
+    if (subtractive_enable && source != subtractive_phy)
+      return RESULT_SUBTRACTIVE * 32 + subtractive_phy;
+    return RESULT_REJECT * 32;
+  endfunction
+
+endpackage
