@@ -72,7 +72,9 @@
       "+test=hash +seed=7",
       "+test=smp +seed=8",
       "+test=lookups +seed=9",
-      "+test=stress +seed=10"
+      "+test=stress +seed=10",
+      "+test=exchange +seed=11",
+      "+test=fill +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -169,7 +169,7 @@ The walk
 4. From each DISCOVER response the walk takes the attached device type (byte 12, bits 6:4), the negotiated logical link rate (byte 13, bits 3:0) and the attached SAS address (bytes 24 to 31, byte 24 the most significant). A phy is attached when its link rate is 8 or more and its device type is 1, 2 or 3.
 5. An attached device is recorded unless its address is the expander's own SAS address, or the address of an expander already in the expander list. Devices whose NAA nibble is not 5 are ignored.
 6. Recording a device at wide port W: the walk searches W's route table for the address. If the entry is found, its found bit is set and the insert (address, W) is made again, so that the hash follows a device that moved back to W before a sweep. If not, the address is written at the lowest route index whose entry is invalid, with valid and found set, and an insert (address, W) goes to the hash table. An expander is also put in the expander list, to be walked in turn. Stale entries keep their indexes until the sweep, so a walk can run out of free indexes. A device that finds no invalid index, or an expander that finds the expander list (256 entries) full, is not recorded, is counted in ``REFUSED_COUNT`` and sets interrupt cause ``refused``. The next walk records it once the sweep has freed indexes.
-7. A response whose function result (byte 2) is not 0 ends its request early but counts as no answer: the request is sent again, at most twice, and the walk then ends incomplete. When a REPORT GENERAL stays unanswered, the DISCOVERs of that expander are not sent and the walk ends incomplete.
+7. A DISCOVER response with function result 0x10 (PHY VACANT) is an answer with nothing attached. Any other response whose function result (byte 2) is not 0 ends its request early but counts as no answer: the request is sent again, at most twice, and the walk then ends incomplete. When a REPORT GENERAL stays unanswered, the DISCOVERs of that expander are not sent and the walk ends incomplete.
 
 When every expander in the list has been asked and every request answered, the walk completes and the sweep runs. The sweep clears every valid route entry whose found bit is clear, and deletes that address with that wide port from the hash table. A walk that ends with a request still unanswered after its retries does no sweep, sets interrupt cause ``walk_incomplete`` and leaves the tables as they are.
 
@@ -178,12 +178,12 @@ Note that a device moved to another position keeps its route index, and a device
 SMP requests
 ~~~~~~~~~~~~
 
-Up to ``SMP_SLOTS`` requests (4) are outstanding at once, each in its own slot. A request is answered when a chunk with its slot, its walk bit and ``final`` set arrives. The walk bit flips at every walk start and restart.
+Up to ``SMP_SLOTS`` requests (6) are outstanding at once, each in its own slot. A request is answered when a chunk with its slot, its walk bit and ``final`` set arrives. The walk bit flips at every walk start and restart.
 
 - A request with no final chunk after ``SMP_TIMEOUT`` core cycles times out. It is sent again, at most twice, and from a different slot when one is free.
 - A slot whose request timed out, or was outstanding at a restart, is quarantined. It is reused only after a final chunk with its slot and walk bit arrives (which is then dropped), or twice ``SMP_TIMEOUT`` after its request was sent.
-- After a chip or core reset every slot is quarantined for ``SMP_TIMEOUT`` cycles, since requests from before the reset may still be answered. The first walk after a reset therefore sends its first request ``SMP_TIMEOUT`` cycles after the reset ends at the earliest.
-- A response chunk for a free slot, a quarantined slot, a slot already answered, or with a walk bit other than its slot's, is dropped and counted in ``SMP_DROP_COUNT``.
+- After a chip or core reset every slot is quarantined for twice ``SMP_TIMEOUT`` cycles, since requests from before the reset may still be answered. The first walk after a reset therefore sends its first request twice ``SMP_TIMEOUT`` cycles after the reset ends at the earliest.
+- A response chunk for a free slot (slots 6 and 7 are always free), a quarantined slot, a slot already answered, or with a walk bit other than its slot's, is dropped and counted in ``SMP_DROP_COUNT``.
 
 A request's timer starts when the request is queued for the east bus, at most 32 core cycles before its last beat leaves. The neighbour must deliver a response's final chunk within twice ``SMP_TIMEOUT`` less 32 core cycles of the request's last beat, or not at all.
 

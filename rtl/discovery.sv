@@ -95,6 +95,8 @@ module discovery #(
   localparam int BIT_PORT   = 62;
   localparam int BIT_SEED   = 63;
 
+  localparam logic [7:0] PHY_VACANT = 8'h10;   // SMP function result
+
   localparam logic [1:0] RESEND_LIMIT = 2'd2;
 
   typedef enum logic [2:0] {
@@ -195,6 +197,7 @@ module discovery #(
   logic        [SMP_SLOTS-1:0] rsp_hit;
   logic        [SMP_SLOTS-1:0] rsp_accept;
   logic        [SMP_SLOTS-1:0] rsp_release;
+  logic        [SMP_SLOTS-1:0] slot_unanswered;
 
   logic                        send_accept;
   logic [2:0]                  send_slot;
@@ -203,6 +206,7 @@ module discovery #(
   request_t                    send_request;
   logic                        table_free;
   logic [2:0]                  table_slot;
+  logic                        table_failed;
   logic                        general_failed;
   logic                        walk_failed;
 
@@ -212,6 +216,12 @@ module discovery #(
       rsp_hit[s]      = smp_rsp_valid && (smp_rsp_slot == 3'(s)) && (smp_rsp_walk == slot_walk[s]);
       rsp_accept[s]   = rsp_hit[s] && (slot_state[s] == SLOT_BUSY);
       rsp_release[s]  = rsp_hit[s] && (slot_state[s] == SLOT_QUAR) && smp_rsp_final;
+
+      // timed out, or answered with a failed function result
+      slot_unanswered[s] = !restart
+                           && ((slot_state[s] == SLOT_BUSY && slot_expired[s]
+                                && !(rsp_accept[s] && smp_rsp_final))
+                               || (slot_state[s] == SLOT_DONE && table_failed && table_slot == 3'(s)));
     end
   end
 
@@ -234,13 +244,13 @@ module discovery #(
   end
 
   // SLOT TRACKING
-  // Every slot starts quarantined, since a request from before a core reset may
-  // still be answered.
+  // Every slot starts quarantined for twice the timeout, since a request queued
+  // just before a reset may still be answered until then.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_state     <= {SMP_SLOTS{SLOT_QUAR}};
       slot_walk      <= '0;
-      slot_restarted <= '0;
+      slot_restarted <= '1;
       slot_timer     <= '0;
       slot_request   <= '0;
       resend_pending <= '0;
@@ -277,18 +287,10 @@ module discovery #(
               slot_state[s]     <= SLOT_QUAR;
               slot_restarted[s] <= 1'b0;
               slot_timer[s]     <= '0;
-              if (slot_request[s].resends < RESEND_LIMIT) begin
-                resend_pending[s]       <= 1'b1;
-                slot_request[s].resends <= slot_request[s].resends + 2'd1;
-              end else begin
-                walk_failed <= 1'b1;
-                if (!slot_request[s].discover) begin
-                  general_failed <= 1'b1;
-                end
-              end
             end
           end
 
+          // A failed result frees the slot without quarantine, since its final chunk is in
           SLOT_DONE: begin
             if (restart || (table_free && table_slot == 3'(s))) begin
               slot_state[s] <= SLOT_FREE;
@@ -311,6 +313,19 @@ module discovery #(
 
           default: ;
         endcase
+
+        // resend, or end the walk incomplete
+        if (slot_unanswered[s]) begin
+          if (slot_request[s].resends < RESEND_LIMIT) begin
+            resend_pending[s]       <= 1'b1;
+            slot_request[s].resends <= slot_request[s].resends + 2'd1;
+          end else begin
+            walk_failed <= 1'b1;
+            if (!slot_request[s].discover) begin
+              general_failed <= 1'b1;
+            end
+          end
+        end
 
         if (restart) begin
           resend_pending[s] <= 1'b0;
@@ -569,6 +584,7 @@ module discovery #(
   logic        table_port;
   logic        table_discover;
   logic        rsp_error;
+  logic        rsp_vacant;                      // DISCOVER of a vacant phy
   logic [7:0]  rsp_phys;
   logic [2:0]  rsp_type;
   logic [3:0]  rsp_rate;
@@ -651,6 +667,7 @@ module discovery #(
       table_port          <= 1'b0;
       table_discover      <= 1'b0;
       rsp_error           <= 1'b0;
+      rsp_vacant          <= 1'b0;
       rsp_phys            <= '0;
       rsp_type            <= '0;
       rsp_rate            <= '0;
@@ -746,7 +763,9 @@ module discovery #(
         end
 
         TABLE_FETCH1: begin
-          rsp_error   <= (buf_rd_data[47:40] != 8'd0);
+          // PHY VACANT is a DISCOVER answer with nothing attached, not a failure
+          rsp_vacant  <= table_discover && buf_rd_data[47:40] == PHY_VACANT;
+          rsp_error   <= buf_rd_data[47:40] != 8'd0 && !(table_discover && buf_rd_data[47:40] == PHY_VACANT);
           table_state <= stop_request ? TABLE_IDLE : TABLE_FETCH3;
         end
 
@@ -767,10 +786,10 @@ module discovery #(
           if (stop_request) begin
             table_state <= TABLE_IDLE;
           end else if (!table_discover) begin
-            general_answer <= 1'b1;
-            general_phys   <= rsp_error ? 8'd0 : rsp_phys;
+            general_answer <= !rsp_error;
+            general_phys   <= rsp_phys;
             table_state    <= TABLE_FINISH;
-          end else if (!rsp_error && rsp_rate >= 4'd8 && rsp_type != 3'd0 && rsp_type <= 3'd3
+          end else if (!rsp_error && !rsp_vacant && rsp_rate >= 4'd8 && rsp_type != 3'd0 && rsp_type <= 3'd3
                        && buf_rd_data != own_addr && buf_rd_data[63:60] == 4'h5) begin
             table_state <= TABLE_LIST_SCAN;
           end else begin
@@ -964,7 +983,9 @@ module discovery #(
     end
   end
 
-  assign table_free  = (table_state == TABLE_FINISH) && !seeding;
+  assign table_free   = (table_state == TABLE_FINISH) && !seeding;
+  assign table_failed = table_free && rsp_error;
+
   assign buf_rd_slot = table_slot;
   assign buf_rd_word = (table_state == TABLE_FETCH0) ? 3'd0
                      : (table_state == TABLE_FETCH1) ? 3'd1

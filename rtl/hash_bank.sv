@@ -157,6 +157,8 @@ module hash_bank (
   logic        valid_s3;
   logic        naa5_s2;
   logic        naa5_s3;
+  logic        filled_s2;
+  logic        filled_s3;
   logic [59:0] key_s2;
   logic [59:0] key_s3;
   logic [8:0]  index_s2 [WAYS];
@@ -172,13 +174,17 @@ module hash_bank (
     end
   end
 
+  // The fill gate is taken with the read in S1. While bist_en owns the macros the lookup's read
+  // does not happen, so its compare would see stale data even after fill_done has risen.
   always_ff @(posedge clk) begin
-    naa5_s2  <= lookup_addr[63:60] == 4'h5;
-    naa5_s3  <= naa5_s2;
-    key_s2   <= lookup_addr[59:0];
-    key_s3   <= key_s2;
-    index_s2 <= lookup_index;
-    index_s3 <= index_s2;
+    naa5_s2   <= lookup_addr[63:60] == 4'h5;
+    naa5_s3   <= naa5_s2;
+    filled_s2 <= fill_done && !bist_en;
+    filled_s3 <= filled_s2;
+    key_s2    <= lookup_addr[59:0];
+    key_s3    <= key_s2;
+    index_s2  <= lookup_index;
+    index_s3  <= index_s2;
   end
 
   // S3 COMPARE WITH FORWARDING
@@ -210,7 +216,7 @@ module hash_bank (
     end
   end
 
-  assign any_hit = valid_s3 && naa5_s3 && fill_done && |way_hit;
+  assign any_hit = valid_s3 && naa5_s3 && filled_s3 && |way_hit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -3,6 +3,7 @@ module cardamom_tb;
   import cardamom_tb_pkg::*;
 
   // REGISTER MAP
+  localparam int SMP_SLOTS = 6;                // outstanding SMP requests, as the interface note gives
   localparam logic [6:0] REG_ID = 7'h00;
   localparam logic [6:0] REG_CONTROL = 7'h01;
   localparam logic [6:0] REG_STATUS = 7'h02;
@@ -117,6 +118,7 @@ module cardamom_tb;
   logic [63:0]  own_address;
   int           smp_timeout;
   bit           walk_complete_expected;
+  bit           walk_count_exact;
 
   int           slot_count [WAYS][SETS];
   int           slot_owner [WAYS][SETS];
@@ -142,6 +144,34 @@ module cardamom_tb;
   realtime      last_request [logic [71:0]];
   bit           stale_sent [logic [71:0]];
   int           late_percent;
+  realtime      answer_delay [logic [71:0]];   // fixed delay of a key's first answer
+  int           late_first [logic [71:0]];     // first answer after this percentage of SMP_TIMEOUT
+  bit           slow_answers;
+
+  // slot use and the quarantine after a reset
+  smp_request   slot_last [8];
+  int           slot_timeout [8];
+  realtime      reset_end;
+  int           quarantine_floor;
+  bit           reset_checked;
+  bit           slot_range_failed;
+
+  // DISCOVER answers held until a request to the anchor has timed out
+  bit           anchor_enabled;
+  bit           anchor_set;
+  logic [71:0]  anchor_key;
+  logic [63:0]  anchor_target;
+  realtime      anchor_time;
+
+  // drive moved between the wide ports while its old DISCOVER answer is held
+  bit           move_armed;
+  bit           move_order_reached;
+  logic [71:0]  move_from_key;
+  logic [71:0]  move_to_key;
+  int           move_from_phy;
+  int           move_to_phy;
+  logic [63:0]  moved_drive;
+  bit           move_to_seen_early;
 
   class scheduled_response;
     realtime     due;
@@ -149,11 +179,12 @@ module cardamom_tb;
   endclass
 
   scheduled_response outgoing [$];
+  scheduled_response move_held;
 
   initial begin
     core_clk = 1'b0;
     west_clk = 1'b0;
-    rst_n = 1'b0;
+    rst_n = 1'b1;
     test_mode = 1'b0;
     scan_en = 1'b0;
     monitor_enable = 1'b0;
@@ -168,9 +199,32 @@ module cardamom_tb;
     stream_spacing = 0;
     expected_drops = 0;
     late_percent = 150;
+    slow_answers = 1'b0;
+    reset_end = 0;
+    quarantine_floor = 32'h10000;
+    reset_checked = 1'b0;
+    slot_range_failed = 1'b0;
+    anchor_enabled = 1'b0;
+    anchor_set = 1'b0;
+    anchor_key = '0;
+    anchor_target = '0;
+    anchor_time = 0;
+    move_armed = 1'b0;
+    move_order_reached = 1'b0;
+    move_from_key = '0;
+    move_to_key = '0;
+    move_from_phy = 0;
+    move_to_phy = 0;
+    moved_drive = '0;
+    move_to_seen_early = 1'b0;
+    for (int s = 0; s < 8; s++) begin
+      slot_last[s] = null;
+      slot_timeout[s] = 0;
+    end
     smp_timeout = 32'h10000;
     own_address = '0;
     walk_complete_expected = 1'b1;
+    walk_count_exact = 1'b0;
     for (int w = 0; w < WAYS; w++)
       for (int i = 0; i < SETS; i++) begin
         slot_count[w][i] = 0;
@@ -276,7 +330,11 @@ module cardamom_tb;
           board.subtractive_enable = value[8];
           board.subtractive_phy = int'(value[4:0]);
         end
-        REG_SMP_TIMEOUT: smp_timeout = int'(value[19:0]);
+        REG_SMP_TIMEOUT: begin
+          smp_timeout = int'(value[19:0]);
+          if (smp_timeout < quarantine_floor)
+            quarantine_floor = smp_timeout;
+        end
         default: ;
       endcase
     endtask
@@ -398,7 +456,8 @@ module cardamom_tb;
       failed = (mode == ANSWER_ERROR) || node == null || (r.discover && r.phy >= node.phy_count);
       body[0] = 8'h41;
       body[1] = r.discover ? 8'h10 : 8'h00;
-      body[2] = failed ? (r.discover ? 8'h10 : 8'h02) : 8'h00;
+      // 0x11 PHY DOES NOT EXIST; 0x10 PHY VACANT would be an answer with nothing attached
+      body[2] = failed ? (r.discover ? 8'h11 : 8'h02) : 8'h00;
       if (!r.discover) begin
         body[9] = node == null ? 8'd0 : 8'(node.phy_count);
         length = mode == ANSWER_SHORT ? 10 : 28;
@@ -429,10 +488,48 @@ module cardamom_tb;
       end
     endfunction
 
+    // A slot whose request got no final chunk is free again only twice SMP_TIMEOUT after the request
+    // was queued, at most 32 cycles before its last beat. The first request after a reset waits for the
+    // reset quarantine.
+    function void check_slot(smp_request r);
+      smp_request previous;
+      realtime    limit;
+      if (r.slot >= SMP_SLOTS && !slot_range_failed) begin
+        slot_range_failed = 1'b1;
+        board.fail($sformatf("SMP request in slot %0d, beyond the %0d slots of the interface", r.slot, SMP_SLOTS));
+      end
+      if (!reset_checked) begin
+        reset_checked = 1'b1;
+        if (r.seen < reset_end + quarantine_floor * period_ns)
+          board.fail($sformatf("first SMP request %0.0f core cycles after the reset ended, SMP_TIMEOUT %0d",
+                               (r.seen - reset_end) / period_ns, quarantine_floor));
+      end
+      previous = slot_last[r.slot];
+      if (previous != null && board.final_launch[r.slot][previous.walk] <= previous.seen) begin
+        limit = (2 * slot_timeout[r.slot] - 34) * period_ns;
+        if (r.seen - previous.seen < limit)
+          board.fail($sformatf("slot %0d reused %0.0f core cycles after its unanswered request to %h phy %0d",
+                               r.slot, (r.seen - previous.seen) / period_ns, previous.target, previous.phy));
+      end
+      slot_last[r.slot] = r;
+      slot_timeout[r.slot] = smp_timeout;
+    endfunction
+
+    function void clear_slots(realtime end_time, int timeout);
+      for (int s = 0; s < 8; s++)
+        slot_last[s] = null;
+      reset_end = end_time;
+      quarantine_floor = timeout;
+      reset_checked = 1'b0;
+    endfunction
+
     function void answer(smp_request r);
       logic [71:0]       key;
       int                repeat_number;
       int                mode;
+      int                withheld_count;
+      int                error_count;
+      realtime           hold;
       expander_node      node;
       scheduled_response s;
       west_message       stale;
@@ -442,29 +539,69 @@ module cardamom_tb;
         board.fail($sformatf("REPORT GENERAL to %h with phy identifier %0d", r.target, r.phy));
       if (topo.reached.exists(r.target) && topo.reached[r.target] != r.port)
         board.fail($sformatf("SMP request to %h through wide port %0d", r.target, r.port));
+      check_slot(r);
       repeat_number = topo.seen.exists(key) ? topo.seen[key] : 0;
       topo.seen[key] = repeat_number + 1;
-      if (repeat_number > 0 && topo.withheld.exists(key) && repeat_number <= topo.withheld[key]) begin
-        if (r.seen - last_request[key] < smp_timeout * period_ns * 0.99)
-          board.fail($sformatf("retry of %h phy %0d after %0t, before the timer", r.target, r.phy, r.seen - last_request[key]));
-        if (repeat_number > 2)
-          board.fail($sformatf("request to %h phy %0d sent %0d times", r.target, r.phy, repeat_number + 1));
-      end
+      withheld_count = topo.withheld.exists(key) ? topo.withheld[key] : 0;
+      error_count = topo.errors.exists(key) ? topo.errors[key] : 0;
+      if (repeat_number > 0 && repeat_number <= withheld_count &&
+          r.seen - last_request[key] < (smp_timeout - 33) * period_ns)
+        board.fail($sformatf("retry of %h phy %0d after %0t, before the timer", r.target, r.phy, r.seen - last_request[key]));
+      if (topo.failed_sends(key) > 0 && repeat_number > 2)
+        board.fail($sformatf("request to %h phy %0d sent %0d times", r.target, r.phy, repeat_number + 1));
       last_request[key] = r.seen;
       last_request_seen = r.seen;
       mode = topo.mode_of(key);
+      if (repeat_number >= withheld_count && repeat_number < withheld_count + error_count)
+        mode = ANSWER_ERROR;
       if (hammer && r.discover && node != null && r.phy < node.phy_count && node.device_type[r.phy] != DEVICE_NONE) begin
         focus.push_back(node.attached[r.phy]);
         if (focus.size() > 3)
           void'(focus.pop_front());
       end
+
+      // drive move, taken after its old position has been asked
+      if (move_armed && key == move_to_key)
+        move_to_seen_early = 1'b1;
       s = new();
       response_chunks(r, node, mode, s.chunks);
+      if (move_armed && key == move_from_key) begin
+        move_armed = 1'b0;
+        move_held = s;
+        node.disconnect(move_from_phy);
+        second.connect(move_to_phy, DEVICE_END, moved_drive);
+      end
+
+      // answer time
       s.due = $realtime + 100 + ($urandom % 900);
-      if (topo.withheld.exists(key) && repeat_number < topo.withheld[key]) begin
+      if (slow_answers && r.discover)
+        s.due = $realtime + 3000 + ($urandom % 2000);
+      if (answer_delay.exists(key) && repeat_number == 0)
+        s.due = $realtime + answer_delay[key];
+      if (anchor_enabled && key == anchor_key && repeat_number == 0) begin
+        anchor_set = 1'b1;
+        anchor_time = r.seen;
+      end
+      if (anchor_enabled && anchor_set && r.discover && r.target == anchor_target) begin
+        hold = anchor_time + (smp_timeout + 1) * period_ns;
+        if (hold > s.due && hold < r.seen + (smp_timeout - 110) * period_ns)
+          s.due = hold;
+      end
+      if (move_held == s)
+        s.due = r.seen + 0.6 * smp_timeout * period_ns;
+      else if (move_held != null && key == move_to_key) begin
+        move_held.due = s.due + 300.0;
+        move_held = null;
+        move_order_reached = !move_to_seen_early;
+      end
+
+      if (repeat_number < withheld_count) begin
         if (!topo.late.exists(key))
           return;
         s.due = r.seen + smp_timeout * period_ns * late_percent / 100.0;
+        expected_drops += s.chunks.size();
+      end else if (late_first.exists(key) && repeat_number == 0) begin
+        s.due = r.seen + smp_timeout * period_ns * late_first[key] / 100.0;
         expected_drops += s.chunks.size();
       end else if (mode == ANSWER_STALE_FIRST && !stale_sent.exists(key)) begin
         stale_sent[key] = 1'b1;
@@ -495,19 +632,25 @@ module cardamom_tb;
       #10ns;
       rst_n = 1'b1;
       monitor_enable = 1'b1;
+      clear_slots($realtime, 32'h10000);
+      smp_timeout = 32'h10000;
       fork
         begin
-          #(16 * period_ns + 1.0);
+          #(33 * period_ns + 1.0);
           board.level_now = LEVEL_MANDATORY;
         end
       join_none
     endtask
 
-    task power_up();
+    // A short high pulse first, so that every asynchronous reset sees an edge from any start state.
+    task power_up(bit short_quarantine = 1'b1);
+      rst_n = 1'b1;
+      #2ns;
       rst_n = 1'b0;
       #(200.0 + ($urandom % 50));
       chip_reset(200);
-      #(20 * period_ns);
+      if (short_quarantine)
+        write_register(REG_SMP_TIMEOUT, 32'd3000);
       wait_quiet();
     endtask
 
@@ -544,7 +687,7 @@ module cardamom_tb;
         read_register(REG_STATUS, status);
         if (status[STATUS_CORE_IN_RESET] != core || status[STATUS_LINK_IN_RESET] != link || status[STATUS_WEST_READY])
           board.fail($sformatf("STATUS %h during a reset of core %0d link %0d", status, core, link));
-        expect_register(REG_PHY_UP, 32'h00FF_FFFF, 0, "PHY_UP in reset");
+        expect_register(REG_PHY_UP, 32'hFFFF_FFFF, 0, "PHY_UP in reset");
       end
       fork
         begin
@@ -553,6 +696,8 @@ module cardamom_tb;
         end
       join_none
       spi.write_register(REG_CONTROL, 0);
+      if (core)
+        clear_slots(spi.last_edge, smp_timeout);
       note("CONTROL resets cleared");
       wait_west_ready();
       note("west_ready");
@@ -578,11 +723,9 @@ module cardamom_tb;
       read_register(REG_WALK_COUNT, count);
     endtask
 
-    task predict_walk();
+    task collect_walk(ref logic [60:0] devices[$], output bit complete);
       bit          has [2];
       logic [63:0] expander [2];
-      logic [60:0] devices [$];
-      bit          complete;
       for (int w = 0; w < 2; w++) begin
         has[w] = 1'b0;
         expander[w] = '0;
@@ -593,6 +736,12 @@ module cardamom_tb;
           end
       end
       topo.walk(board.own_address, has, expander, devices, complete);
+    endtask
+
+    task predict_walk();
+      logic [60:0] devices [$];
+      bit          complete;
+      collect_walk(devices, complete);
       tables.apply_walk(devices, complete);
       board.walk_settle(tables.hash);
       walk_complete_expected = complete;
@@ -627,6 +776,9 @@ module cardamom_tb;
         board.fail("WALK_COUNT moved on a walk that could not complete");
       if (walk_complete_expected && !causes[IRQ_WALK_DONE])
         board.fail("walk_done cause not set");
+      if (walk_count_exact && count != count_before + (walk_complete_expected ? 1 : 0))
+        board.fail($sformatf("WALK_COUNT went from %0d to %0d for one walk", count_before, count));
+      walk_count_exact = 1'b0;
       board.walk_commit();
     endtask
 
@@ -698,6 +850,7 @@ module cardamom_tb;
       walk_baseline(count);
       predict_walk();
       send_broadcast(8 + $urandom % 16);
+      walk_count_exact = 1'b1;
       wait_walk(count, limit_us);
     endtask
 
@@ -783,7 +936,7 @@ module cardamom_tb;
         read_table(TABLE_ATTACHED, p, word);
         if (board.attached[p] && word != phy_address[p])
           board.fail($sformatf("attached address of phy %0d reads %h, expected %h", p, word, phy_address[p]));
-        expect_register(REG_PHY_UP, 32'h00FF_FFFF, 32'(board.phy_up_mask()), "PHY_UP");
+        expect_register(REG_PHY_UP, 32'hFFFF_FFFF, 32'(board.phy_up_mask()), "PHY_UP");
       end
     endtask
 
@@ -1047,7 +1200,7 @@ module cardamom_tb;
         end
       join
       expect_register(REG_ID, 32'hFFFF_FFFF, CHIP_ID, "ID after all resets");
-      expect_register(REG_CONTROL, 32'hF, 0, "CONTROL after all resets");
+      expect_register(REG_CONTROL, 32'hFFFF_FFFF, 0, "CONTROL after all resets");
       expect_register(REG_OWN_LO, 32'hFFFF_FFFF, 0, "OWN_ADDR_LO after all resets");
       reconfigure();
       stream_run = 1'b1;
@@ -1094,7 +1247,7 @@ module cardamom_tb;
       patterns[4] = $urandom;
       foreach (patterns[i]) begin
         write_register(address, patterns[i]);
-        expect_register(address, mask, patterns[i], "read back");
+        expect_register(address, 32'hFFFF_FFFF, patterns[i] & mask, "read back");
       end
     endtask
 
@@ -1114,24 +1267,24 @@ module cardamom_tb;
       logic [63:0]  word;
       logic [63:0]  stable [$];
       bit           held;
-      power_up();
+      power_up(1'b0);
 
       // reset values
       note("reset values");
       expect_register(REG_ID, 32'hFFFF_FFFF, CHIP_ID, "ID");
-      expect_register(REG_CONTROL, 32'hF, 0, "CONTROL");
-      expect_register(REG_IRQ_ENABLE, 32'h3F, 0, "IRQ_ENABLE");
+      expect_register(REG_CONTROL, 32'hFFFF_FFFF, 0, "CONTROL");
+      expect_register(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 0, "IRQ_ENABLE");
       expect_register(REG_OWN_HI, 32'hFFFF_FFFF, 0, "OWN_ADDR_HI");
       expect_register(REG_OWN_LO, 32'hFFFF_FFFF, 0, "OWN_ADDR_LO");
-      expect_register(REG_SUBTRACTIVE, 32'h11F, 0, "SUBTRACTIVE");
-      expect_register(REG_SMP_TIMEOUT, 32'hFFFFF, 32'h10000, "SMP_TIMEOUT");
-      expect_register(REG_PHY_UP, 32'hFFFFFF, 0, "PHY_UP");
+      expect_register(REG_SUBTRACTIVE, 32'hFFFF_FFFF, 0, "SUBTRACTIVE");
+      expect_register(REG_SMP_TIMEOUT, 32'hFFFF_FFFF, 32'h10000, "SMP_TIMEOUT");
+      expect_register(REG_PHY_UP, 32'hFFFF_FFFF, 0, "PHY_UP");
       expect_register(REG_LOOKUP_COUNT, 32'hFFFF_FFFF, 0, "LOOKUP_COUNT");
       expect_register(REG_REFUSED_COUNT, 32'hFFFF_FFFF, 0, "REFUSED_COUNT");
       expect_register(REG_MALFORMED_COUNT, 32'hFFFF_FFFF, 0, "MALFORMED_COUNT");
       expect_register(REG_SMP_DROP_COUNT, 32'hFFFF_FFFF, 0, "SMP_DROP_COUNT");
-      expect_register(REG_TABLE_SELECT, 32'hF01FF, 0, "TABLE_SELECT");
-      expect_register(REG_STATUS, 32'h1F9, 32'h081, "STATUS when idle");
+      expect_register(REG_TABLE_SELECT, 32'hFFFF_FFFF, 0, "TABLE_SELECT");
+      expect_register(REG_STATUS, 32'hFFFF_FFFF, 32'h081, "STATUS when idle");
       check_irq_pin("after reset");
       expect_register(7'h0F, 32'hFFFF_FFFF, 0, "unmapped 0x0F");
       expect_register(7'h13, 32'hFFFF_FFFF, 0, "unmapped 0x13");
@@ -1147,6 +1300,10 @@ module cardamom_tb;
       check_rw(REG_TABLE_SELECT, 32'hF01FF);
       check_rw(REG_IRQ_ENABLE, 32'h3F);
       check_irq_pin("with every cause enabled");
+      write_register(REG_TABLE_SELECT, 32'h000C_0055);
+      write_register(REG_OWN_HI, 32'h0);
+      write_register(REG_SUBTRACTIVE, 32'h0);
+      expect_register(REG_TABLE_SELECT, 32'hFFFF_FFFF, 32'h000C_0055, "TABLE_SELECT after writes to other registers");
 
       // read-only registers ignore writes
       note("read-only registers ignore writes");
@@ -1159,7 +1316,7 @@ module cardamom_tb;
       expect_register(REG_ID, 32'hFFFF_FFFF, CHIP_ID, "ID after a write");
       expect_register(REG_LOOKUP_COUNT, 32'hFFFF_FFFF, 0, "LOOKUP_COUNT after a write");
       expect_register(REG_MALFORMED_COUNT, 32'hFFFF_FFFF, 0, "MALFORMED_COUNT after a write");
-      expect_register(REG_PHY_UP, 32'hFFFFFF, 0, "PHY_UP after a write");
+      expect_register(REG_PHY_UP, 32'hFFFF_FFFF, 0, "PHY_UP after a write");
       expect_register(7'h0F, 32'hFFFF_FFFF, 0, "unmapped 0x0F after a write");
 
       // walk_start reads 0 and counts one walk; bist_start without core_reset is ignored
@@ -1167,11 +1324,11 @@ module cardamom_tb;
       read_register(REG_WALK_COUNT, count);
       write_register(REG_IRQ_STATUS, 32'h3F);
       write_register(REG_CONTROL, 32'h8);
-      expect_register(REG_CONTROL, 32'hF, 0, "CONTROL after walk_start");
+      expect_register(REG_CONTROL, 32'hFFFF_FFFF, 0, "CONTROL after walk_start");
       wait_quiet();
       expect_register(REG_WALK_COUNT, 32'hFFFF_FFFF, count + 1, "WALK_COUNT after walk_start");
       write_register(REG_CONTROL, 32'h4);
-      expect_register(REG_CONTROL, 32'hF, 0, "CONTROL after bist_start alone");
+      expect_register(REG_CONTROL, 32'hFFFF_FFFF, 0, "CONTROL after bist_start alone");
       #(20us);
       expect_register(REG_STATUS, 32'h18, 0, "STATUS after bist_start alone");
 
@@ -1183,7 +1340,7 @@ module cardamom_tb;
       west.push_urgent(raw_message({144'd0, 16'h0001}, 1));
       wait_urgent_sent();
       #(1us);
-      expect_register(REG_IRQ_STATUS, 32'h3F, 32'h4, "IRQ_STATUS after a malformed message");
+      expect_register(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h4, "IRQ_STATUS after a malformed message");
       check_irq_pin("malformed cause");
       write_register(REG_IRQ_ENABLE, 32'h3B);
       check_irq_pin("malformed cause masked");
@@ -1230,9 +1387,22 @@ module cardamom_tb;
       // BIST with the core held in reset, then lookups and a walk
       note("BIST with the core held in reset, then lookups and a walk");
       walk_baseline(count);
+      read_table(TABLE_EXPANDERS, 0, word);
+      read_table(TABLE_EXPANDERS, 0, stable[0]);
+      if (stable[0] != word)
+        board.fail($sformatf("expander list index 0 reads %h, then %h", word, stable[0]));
       bit_reset_hold();
+      read_table(TABLE_ROUTE, 0, word);
+      if (word != 0)
+        board.fail($sformatf("route index 0 reads %h with the core in reset", word));
+      read_table(0, int'(way_index(stable[1][59:0], 0)), word);
+      if (word != 0)
+        board.fail($sformatf("hash way 0 reads %h with the core in reset", word));
+      read_table(TABLE_EXPANDERS, 0, word);
+      if (word != 0)
+        board.fail($sformatf("expander list index 0 reads %h with the core in reset", word));
       write_register(REG_CONTROL, 32'h5);
-      expect_register(REG_CONTROL, 32'hF, 32'h1, "CONTROL during BIST");
+      expect_register(REG_CONTROL, 32'hFFFF_FFFF, 32'h1, "CONTROL during BIST");
       for (int poll = 0; poll < 60; poll++) begin
         read_register(REG_STATUS, value);
         if (value[STATUS_BIST_DONE])
@@ -1241,7 +1411,8 @@ module cardamom_tb;
       end
       if (!value[STATUS_BIST_DONE] || value[STATUS_BIST_FAIL])
         board.fail($sformatf("BIST ends with STATUS %h", value));
-      expect_register(REG_IRQ_STATUS, 32'h10, 32'h10, "bist_done cause");
+      expect_register(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h10, "IRQ_STATUS after BIST");
+      expect_register(REG_STATUS, 32'hFFFF_FFFE, 32'h028, "STATUS after BIST with the core held in reset");
       fork
         begin
           #(50.0 + 39 * 100.0 - 10.0);
@@ -1249,6 +1420,7 @@ module cardamom_tb;
         end
       join_none
       spi.write_register(REG_CONTROL, 0);
+      clear_slots(spi.last_edge, smp_timeout);
       wait_west_ready();
       board.walk_commit();
       predict_walk();
@@ -1360,7 +1532,7 @@ module cardamom_tb;
       stream_mode = 0;
       stream_spacing = 0;
       expect_register(REG_REFUSED_COUNT, 32'hFFFF_FFFF, 1, "REFUSED_COUNT after the fill");
-      expect_register(REG_IRQ_STATUS, 32'h01, 32'h01, "refused cause");
+      expect_register(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h09, "IRQ_STATUS after a refused insert");
       if (irq !== 1'b1)
         board.fail("irq low with the refused cause set and enabled");
       check_routes(1'b0, 6);
@@ -1392,7 +1564,10 @@ module cardamom_tb;
       topo.answer_mode.delete();
       topo.withheld.delete();
       topo.late.delete();
+      topo.errors.delete();
       topo.seen.delete();
+      late_first.delete();
+      answer_delay.delete();
     endtask
 
     task expect_drops(logic [31:0] baseline, string what);
@@ -1402,9 +1577,18 @@ module cardamom_tb;
       expect_register(REG_SMP_DROP_COUNT, 32'hFFFF_FFFF, baseline + 32'(expected_drops), what);
     endtask
 
+    // Targets of the DISCOVERs sent since the behaviour was last cleared.
+    function bit discover_sent(logic [63:0] target);
+      foreach (topo.seen[key])
+        if (key[71:8] == target && key[7])
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
     task run_smp();
       logic [31:0] count;
       logic [31:0] drops;
+      logic [31:0] status;
       logic [63:0] removed;
       power_up();
       configure(1200);
@@ -1421,13 +1605,14 @@ module cardamom_tb;
       attach_expander(1, second);
       attach_drives();
 
+      // failed results answered on a resend still give a complete walk
       topo.answer_mode[request_key(first.address, 1'b0, 0)] = ANSWER_SHORT;
       topo.answer_mode[request_key(first.address, 1'b1, 4)] = ANSWER_LONG;
-      topo.answer_mode[request_key(first.address, 1'b1, 7)] = ANSWER_ERROR;
+      topo.errors[request_key(first.address, 1'b1, 7)] = 1;
       topo.withheld[request_key(third.address, 1'b1, 1)] = 1;
       topo.late[request_key(third.address, 1'b1, 1)] = 1;
       topo.answer_mode[request_key(third.address, 1'b1, 2)] = ANSWER_STALE_FIRST;
-      topo.answer_mode[request_key(second.address, 1'b0, 0)] = ANSWER_ERROR;
+      topo.errors[request_key(second.address, 1'b0, 0)] = 2;
 
       read_register(REG_SMP_DROP_COUNT, drops);
       expected_drops = 0;
@@ -1435,15 +1620,17 @@ module cardamom_tb;
       walk_baseline(count);
       announce_phys();
       predict_walk();
+      if (!walk_complete_expected)
+        board.fail("model expects an incomplete walk with every request answered on a resend");
       wait_walk(count, 600);
       check_routes();
       expect_drops(drops, "SMP_DROP_COUNT after late and stale chunks");
-      expect_register(REG_IRQ_STATUS, 32'h20, 32'h20, "smp_drop cause");
+      expect_register(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h28, "IRQ_STATUS after walk_done and smp_drop");
 
       // chunks for slots with nothing outstanding
       note("chunks for slots with nothing outstanding");
-      for (int slot = 0; slot < 4; slot++) begin
-        west.push_urgent(smp_chunk(slot, 1'($urandom), slot, slot % 2, 64'h4110_0000_0000_0000, 2 + 2 * slot));
+      for (int slot = 0; slot < 8; slot++) begin
+        west.push_urgent(smp_chunk(slot, 1'($urandom), slot, slot % 2, 64'h4110_0000_0000_0000, 2 + 2 * (slot % 4)));
         expected_drops++;
       end
       expect_drops(drops, "SMP_DROP_COUNT after chunks for free slots");
@@ -1460,18 +1647,293 @@ module cardamom_tb;
         board.fail("model expects a complete walk with a request withheld");
       write_register(REG_CONTROL, 32'h8);
       wait_walk(count, 600);
-      expect_register(REG_IRQ_STATUS, 32'h02, 32'h02, "walk_incomplete cause");
+      expect_register(REG_IRQ_STATUS, 32'hFFFF_FFF7, 32'h02, "IRQ_STATUS after an incomplete walk");
       check_routes();
 
+      // a failed result on every send of a REPORT GENERAL: its DISCOVERs are not sent
+      note("failed REPORT GENERAL on every send: no DISCOVER, no sweep, tables kept");
+      clear_behaviour();
+      second.disconnect(5);
+      topo.answer_mode[request_key(second.address, 1'b0, 0)] = ANSWER_ERROR;
+      walk_baseline(count);
+      predict_walk();
+      if (walk_complete_expected)
+        board.fail("model expects a complete walk with a REPORT GENERAL failing");
+      write_register(REG_CONTROL, 32'h8);
+      walk_count_exact = 1'b1;
+      wait_walk(count, 600);
+      if (discover_sent(second.address))
+        board.fail("DISCOVER sent to an expander whose REPORT GENERAL failed on every send");
+      expect_register(REG_IRQ_STATUS, 32'hFFFF_FFF7, 32'h02, "IRQ_STATUS after a failed REPORT GENERAL");
+      check_routes();
+
+      // a REPORT GENERAL that times out on every send: the walk still ends
+      note("REPORT GENERAL unanswered on every send: the walk ends incomplete");
+      clear_behaviour();
+      third.disconnect(2);
+      topo.withheld[request_key(third.address, 1'b0, 0)] = 3;
+      walk_baseline(count);
+      predict_walk();
+      write_register(REG_CONTROL, 32'h8);
+      #(4 * smp_timeout * period_ns / 3.0);
+      expect_register(REG_STATUS, 32'hFFFF_FEFF, 32'h083, "STATUS while a walk waits on a timer");
+      walk_count_exact = 1'b1;
+      wait_walk(count, 600);
+      if (discover_sent(third.address))
+        board.fail("DISCOVER sent to an expander whose REPORT GENERAL was never answered");
+      check_routes();
+
+      // every request answered again: the sweep removes what left
+      note("every request answered again: the sweep removes what left");
       clear_behaviour();
       walk_baseline(count);
       predict_walk();
       write_register(REG_CONTROL, 32'h8);
+      walk_count_exact = 1'b1;
       wait_walk(count, 600);
+      check_routes();
+
+      // one failed REPORT GENERAL and one failed DISCOVER, topology unchanged: the sweep keeps every drive
+      note("failed results answered on a resend, topology unchanged: nothing swept");
+      clear_behaviour();
+      topo.errors[request_key(first.address, 1'b0, 0)] = 1;
+      topo.errors[request_key(second.address, 1'b1, 4)] = 1;
+      walk_baseline(count);
+      predict_walk();
+      write_register(REG_CONTROL, 32'h8);
+      walk_count_exact = 1'b1;
+      wait_walk(count, 600);
+      expect_register(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h08, "IRQ_STATUS after a complete walk");
       check_routes();
       drain();
       probe_devices();
       expect_drops(drops, "SMP_DROP_COUNT at the end");
+    endtask
+
+    // MURPHI COUNTEREXAMPLES ON THE SMP EXCHANGE
+    task check_hash_port(logic [63:0] address, int port, string what);
+      logic [63:0] word;
+      int          held;
+      held = 0;
+      for (int w = 0; w < WAYS; w++) begin
+        read_table(w, int'(way_index(address[59:0], w)), word);
+        if (word[63] && word[59:0] == address[59:0]) begin
+          held++;
+          if (int'(word[62:60]) != port)
+            board.fail($sformatf("%s: hash way %0d holds %h with port %0d, expected port %0d", what, w, address, word[62:60], port));
+        end
+      end
+      if (held != (port >= 0 ? 1 : 0))
+        board.fail($sformatf("%s: %0d hash ways hold %h", what, held, address));
+    endtask
+
+    task wait_request(logic [71:0] key, int limit_us);
+      realtime start;
+      start = $realtime;
+      while (!topo.seen.exists(key) && $realtime - start < limit_us * 1000.0)
+        #100ns;
+      if (!topo.seen.exists(key))
+        board.fail($sformatf("no request to %h within %0d us", key[71:8], limit_us));
+    endtask
+
+    task run_exchange();
+      logic [31:0]  count;
+      logic [31:0]  drops;
+      logic [71:0]  general;
+      logic [60:0]  devices [$];
+      bit           complete;
+      realtime      request_time;
+      power_up();
+      configure(2000);
+      first = add_expander(30, 4);
+      add_drives(first, 4, 6);
+      second = add_expander(8, 4);
+      add_drives(second, 4, 2);
+      attach_expander(0, first);
+      attach_expander(1, second);
+      attach_drives();
+      general = request_key(first.address, 1'b0, 0);
+      read_register(REG_SMP_DROP_COUNT, drops);
+      expected_drops = 0;
+      stream_run = 1'b1;
+      rewalk();
+      check_routes();
+
+      // Other slots are kept busy past the timeout, so a resend without the quarantine would take the
+      // timed-out slot and then its late answer.
+      note("late answer after a timeout, other slots busy at the timeout");
+      clear_behaviour();
+      topo.withheld[general] = 1;
+      topo.late[general] = 1;
+      answer_delay[request_key(second.address, 1'b0, 0)] = 2000.0;
+      anchor_key = general;
+      anchor_target = second.address;
+      anchor_set = 1'b0;
+      anchor_enabled = 1'b1;
+      walk_baseline(count);
+      predict_walk();
+      write_register(REG_CONTROL, 32'h8);
+      walk_count_exact = 1'b1;
+      wait_walk(count, 600);
+      anchor_enabled = 1'b0;
+      check_routes();
+      expect_drops(drops, "SMP_DROP_COUNT after a late answer to a timed-out slot");
+
+      // Two restarts bring the walk bit back while the first REPORT GENERAL is still out. Its slot stays
+      // quarantined until its answer comes, just before twice SMP_TIMEOUT.
+      note("two quick restarts with a request outstanding");
+      write_register(REG_SMP_TIMEOUT, 32'd4000);
+      clear_behaviour();
+      late_first[general] = 190;
+      walk_baseline(count);
+      predict_walk();
+      write_register(REG_CONTROL, 32'h8);
+      wait_request(general, 100);
+      request_time = last_request[general];
+      while ($realtime < request_time + 0.4 * smp_timeout * period_ns ||
+             outgoing.size() > 1 || west.urgent.size() > 0 || $realtime - last_request_seen < 2000.0)
+        #100ns;
+      if ($realtime > request_time + 0.6 * smp_timeout * period_ns)
+        board.fail("two quick restarts: other requests still out at 0.6 x SMP_TIMEOUT");
+      slow_answers = 1'b1;
+      send_broadcast(2);
+      #2us;
+      send_broadcast(17);
+      wait_walk(count, 600);
+      slow_answers = 1'b0;
+      check_routes();
+      expect_drops(drops, "SMP_DROP_COUNT after an answer from before two restarts");
+
+      // The old DISCOVER answer of port 0 is held until port 1 has answered for the moved drive, so the
+      // last insert carries the old port. The next walk must insert the drive with port 1 again.
+      note("drive moved from port 0 to port 1 during a walk, port 1 answered first");
+      quiesce();
+      drain();
+      clear_behaviour();
+      moved_drive = first.attached[4];
+      move_from_phy = 4;
+      move_to_phy = second.phy_count - 1;
+      move_from_key = request_key(first.address, 1'b1, move_from_phy);
+      move_to_key = request_key(second.address, 1'b1, move_to_phy);
+      move_order_reached = 1'b0;
+      move_to_seen_early = 1'b0;
+      move_armed = 1'b1;
+      walk_baseline(count);
+      walk_complete_expected = 1'b1;
+      write_register(REG_CONTROL, 32'h8);
+      walk_count_exact = 1'b1;
+      wait_walk(count, 600);
+      move_armed = 1'b0;
+      move_from_key = '0;
+      move_to_key = '0;
+      if (!move_order_reached)
+        board.fail("moved drive: port 1's DISCOVER was not answered while port 0's old answer was held");
+      collect_walk(devices, complete);
+      devices.push_back({1'b0, moved_drive[59:0]});
+      tables.apply_walk(devices, 1'b1);
+      board.walk_settle(tables.hash);
+      board.walk_commit();
+      check_routes();
+      check_hash_port(moved_drive, tables.hash.port_of(moved_drive[59:0]), "after the walk with the move");
+      full_walk(600);
+      check_routes();
+      check_hash_port(moved_drive, 1, "after the next walk");
+      for (int k = 0; k < 4; k++)
+        send_open(moved_drive, 8 + k);
+      drain();
+      if (!board.last_code.exists(moved_drive) || board.last_code[moved_drive] != RESULT_TABLE * 32 + 1)
+        board.fail("moved drive does not route by the table to port 1");
+      probe_devices();
+      expect_drops(drops, "SMP_DROP_COUNT at the end");
+      check_counters();
+    endtask
+
+    // LOOKUPS ACROSS THE END OF THE ZERO FILL
+    task fill_window(realtime length, bit with_devices);
+      realtime     stop;
+      int          choice;
+      logic [63:0] destination;
+      stop = $realtime + length;
+      board.no_table_now = 1'b1;
+      while ($realtime < stop) begin
+        @(posedge west_clk);
+        if (west.open_backlog() < 2) begin
+          choice = int'($urandom % 4);
+          if (with_devices && known_devices.size() > 0 && choice == 3)
+            destination = known_devices[$urandom % known_devices.size()];
+          else
+            destination = choice[0] ? 64'h5FFF_FFFF_FFFF_FFFF : 64'h5000_0000_0000_0000;
+          send_open(destination, int'($urandom % PHYS));
+        end
+      end
+      wait_west_idle();
+      board.no_table_now = 1'b0;
+    endtask
+
+    task run_fill();
+      int edges;
+      rst_n = 1'b1;
+      #2ns;
+      rst_n = 1'b0;
+      #(200.0 + ($urandom % 50));
+      note("OPENs at full rate across the fill after a chip reset");
+      chip_reset(200);
+      fork
+        fill_window(1000 * period_ns, 1'b0);
+        write_register(REG_SMP_TIMEOUT, 32'd2000);
+      join
+      expect_register(REG_STATUS, 32'hFFFF_FFFF, 32'h081, "STATUS after the fill");
+      drain();
+      configure(2000);
+      first = add_expander(8, 4);
+      add_drives(first, 4, 3);
+      attach_expander(0, first);
+      attach_drives();
+      rewalk();
+      check_routes();
+      probe_devices();
+
+      note("OPENs at full rate across the fill after a core reset");
+      edges = spi.final_edges;
+      fork
+        begin
+          wait (spi.final_edges != edges);
+          reset_model($realtime, 1'b1);
+        end
+      join_none
+      spi.write_register(REG_CONTROL, 32'h1);
+      #(50 * period_ns);
+      fork
+        begin
+          #(50.0 + 39 * 100.0 - 10.0);
+          board.level_now = LEVEL_OPTIONAL;
+        end
+        begin
+          edges = spi.final_edges;
+          wait (spi.final_edges != edges);
+          fill_window(1100 * period_ns, 1'b1);
+        end
+        spi.write_register(REG_CONTROL, 0);
+      join
+      clear_slots(spi.last_edge, smp_timeout);
+      wait_west_ready();
+      board.walk_commit();
+      drain();
+      rewalk();
+      check_routes();
+
+      note("OPENs at full rate across the fill after a chip reset with the tables full");
+      chip_reset(200);
+      fork
+        fill_window(1000 * period_ns, 1'b1);
+        write_register(REG_SMP_TIMEOUT, 32'd2000);
+      join
+      drain();
+      reconfigure();
+      rewalk();
+      check_routes();
+      probe_devices();
+      check_counters();
     endtask
 
     // LOOKUP CORNERS AND MALFORMED MESSAGES
@@ -1719,6 +2181,8 @@ module cardamom_tb;
       "smp":       control.run_smp();
       "lookups":   control.run_lookups();
       "stress":    control.run_stress();
+      "exchange":  control.run_exchange();
+      "fill":      control.run_fill();
       default:     board.fail($sformatf("unknown test %s", test_name));
     endcase
     control.drain();

@@ -99,6 +99,7 @@ package cardamom_tb_pkg;
     int          source;
     realtime     launched;
     int          level;
+    bit          no_table;    // launched while the fill may still run
     bit [127:0]  accept_old;
     bit [127:0]  accept_new;
   endclass
@@ -136,10 +137,12 @@ package cardamom_tb_pkg;
     int          next_id;
     logic [7:0]  next_tag;
     int          level_now;
+    bit          no_table_now;
 
     // east bus
     smp_request  requests [$];
     realtime     last_smp_beat;
+    realtime     final_launch [8][2];    // last beat of the latest final chunk per slot and walk bit
 
     // figures
     int          offered;
@@ -158,7 +161,12 @@ package cardamom_tb_pkg;
       next_id = 0;
       next_tag = 8'd0;
       level_now = LEVEL_OPTIONAL;
+      no_table_now = 1'b0;
       last_smp_beat = 0;
+      for (int s = 0; s < 8; s++) begin
+        final_launch[s][0] = 0;
+        final_launch[s][1] = 0;
+      end
       offered = 0;
       answered = 0;
       answered_since_reset = 0;
@@ -245,6 +253,7 @@ package cardamom_tb_pkg;
       r.destination = destination;
       r.source = source;
       r.level = LEVEL_OPTIONAL;
+      r.no_table = no_table_now;
       r.accept_old = '0;
       r.accept_new = '0;
       next_id++;
@@ -352,6 +361,9 @@ package cardamom_tb_pkg;
       if (!r.accept_old[code] && !r.accept_new[code])
         fail($sformatf("OPEN tag %0d source %0d to %h launched at %0t: decision result %0d phy %0d, expected %s",
                        r.tag, r.source, r.destination, r.launched, code / 32, code % 32, describe(r)));
+      else if (r.no_table && code / 32 == RESULT_TABLE)
+        fail($sformatf("OPEN tag %0d to %h launched at %0t during the fill: table result port %0d",
+                       r.tag, r.destination, r.launched, code % 32));
       else if (settling) begin
         if (r.accept_new[code] && !r.accept_old[code])
           seen_new[r.destination[59:0]] = 1'b1;

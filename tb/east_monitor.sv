@@ -39,7 +39,10 @@ module east_monitor (
   always @(posedge clk) begin
     if (!enable)
       beats.delete();
-    else if (valid) begin
+    else if (valid !== 1'b1) begin
+      if (valid !== 1'b0 || data !== 16'd0 || last !== 1'b0)
+        board.fail($sformatf("east bus idle with valid %b data %h last %b", valid, data, last));
+    end else begin
       beats.push_back(data);
       if (beats[0][15])
         board.last_smp_beat = $realtime;

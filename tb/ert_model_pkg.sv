@@ -185,13 +185,14 @@ package ert_model_pkg;
         found[i] = 1'b0;
     endfunction
 
-    // returns 1 when the device needs a hash insert
+    // Returns 1 when the device is recorded. A device already in the table is inserted in the hash
+    // again, so that the hash follows a device that moved back to this port before a sweep.
     function bit record(logic [59:0] device);
       int i;
       i = position(device);
       if (i >= 0) begin
         found[i] = 1'b1;
-        return 1'b0;
+        return 1'b1;
       end
       for (i = 0; i < ROUTE_INDEXES; i++)
         if (!valid[i]) begin
@@ -264,6 +265,7 @@ package ert_model_pkg;
     int           answer_mode [logic [71:0]];
     int           withheld [logic [71:0]];    // requests of this key left unanswered
     int           late [logic [71:0]];        // of those, answered after the timer
+    int           errors [logic [71:0]];      // sends after the withheld ones that get a failed result
     int           seen [logic [71:0]];
     int           reached [logic [63:0]];  // wide port of each expander walked
 
@@ -287,8 +289,22 @@ package ert_model_pkg;
       return ANSWER_NORMAL;
     endfunction
 
+    // Sends of this key that count as no answer, whether left unanswered or failed.
+    function int failed_sends(logic [71:0] key);
+      int count;
+      if (mode_of(key) == ANSWER_ERROR)
+        return 3;
+      count = 0;
+      if (withheld.exists(key))
+        count += withheld[key];
+      if (errors.exists(key))
+        count += errors[key];
+      return count;
+    endfunction
+
+    // a first send and two resends
     function bit never_answered(logic [71:0] key);
-      return withheld.exists(key) && withheld[key] >= 3 && !late.exists(key);
+      return failed_sends(key) >= 3;
     endfunction
 
     // Devices that a walk records, as {port, address bits 59:0}, and whether it completes.
@@ -319,16 +335,15 @@ package ert_model_pkg;
       while (position < listed.size()) begin
         reached[listed[position]] = listed_port[position];
         node = find(listed[position]);
-        if (never_answered(request_key(listed[position], 1'b0, 0)))
+        // An expander that the neighbour does not know answers every send with a failed result.
+        if (node == null || never_answered(request_key(listed[position], 1'b0, 0)))
           complete = 1'b0;
-        else if (node != null && mode_of(request_key(listed[position], 1'b0, 0)) != ANSWER_ERROR) begin
+        else begin
           for (int p = 0; p < node.phy_count; p++) begin
             if (never_answered(request_key(node.address, 1'b1, p))) begin
               complete = 1'b0;
               continue;
             end
-            if (mode_of(request_key(node.address, 1'b1, p)) == ANSWER_ERROR)
-              continue;
             kind = node.device_type[p];
             device = node.attached[p];
             if (node.link_rate[p] < 8 || kind < 1)

@@ -48,6 +48,7 @@ module link_driver (
       KIND_OPEN:      board.launched(int'(m.id), now);
       KIND_PHY_EVENT: board.phy_event(int'(header[13:9]), header[8], int'(header[7:6]), address, now);
       KIND_MALFORMED: board.malformed_sent++;
+      KIND_SMP:       if (header[2]) board.final_launch[header[13:11]][header[10]] = now;
       default: ;
     endcase
   endfunction
