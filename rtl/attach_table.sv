@@ -2,6 +2,7 @@
 module attach_table (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         phy_rst_n,   // link or core reset
   input  logic         scan_en,
 
   input  logic         phy_event_valid,
@@ -55,8 +56,8 @@ module attach_table (
     assign address[k] = value;
 
     // Link and core resets both mark the phy unattached
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk or negedge phy_rst_n) begin
+      if (!phy_rst_n) begin
         link_up[k]     <= 1'b0;
         device_type[k] <= 2'd0;
       end else if (write_phy[k]) begin
@@ -85,8 +86,8 @@ module attach_table (
                             phy_event_type != device_type[routed_phy] ||
                             phy_event_addr != address[routed_phy];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge phy_rst_n) begin
+    if (!phy_rst_n) begin
       route_phy_change <= 1'b0;
     end else begin
       route_phy_change <= phy_event_valid && event_phy_routed && event_changes;
@@ -115,6 +116,8 @@ module attach_table (
   logic        own_s2;
   logic        own_s3;
 
+  // Kept on the core reset with the rest of the lookup, because a link reset that cleared these
+  // under a lookup in flight would turn its own-address or direct hit into a wrong decision.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       match_s2 <= '0;

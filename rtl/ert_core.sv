@@ -175,7 +175,8 @@ module ert_core #(
   // Phy state is cleared by a link reset as well as a core reset
   attach_table u_attach_table (
     .clk               (clk),
-    .rst_n             (core_side_rst_n),
+    .rst_n             (rst_n),
+    .phy_rst_n         (core_side_rst_n),
     .scan_en           (scan_en),
     .phy_event_valid   (phy_event_valid),
     .phy_event_phy     (phy_event_phy),

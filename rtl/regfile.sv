@@ -297,6 +297,8 @@ module regfile (
   logic        attached_table;
   logic        table_done;
   logic [63:0] table_data;
+  logic        table_answer;
+  logic [63:0] table_word;
   logic [63:0] direct_word;
 
   // hash ways take 9 index bits, the other memories 8
@@ -316,6 +318,11 @@ module regfile (
     end
   end
 
+  // The table units share the core reset and never answer while it is held, so a read then
+  // ends at once with zero. A read cut by the reset ends the same way, before the units restart.
+  assign table_answer = table_done || core_in_reset;
+  assign table_word   = core_in_reset ? 64'd0 : table_data;
+
   assign direct_word = attached_table ? attach_rd_addr : 64'd0;
 
   always_ff @(posedge clk or negedge chip_rst_n) begin
@@ -328,7 +335,7 @@ module regfile (
         READ_IDLE: begin
           if (reg_read_valid) begin
             read_address <= reg_address;
-            if (reg_address == ADDR_TABLE_DATA_HI && memory_table) begin
+            if (reg_address == ADDR_TABLE_DATA_HI && memory_table && !core_in_reset) begin
               table_rd_valid <= 1'b1;
               read_state     <= READ_TABLE;
             end else begin
@@ -340,7 +347,7 @@ module regfile (
           read_state <= READ_IDLE;
         end
         READ_TABLE: begin
-          if (table_done) begin
+          if (table_answer) begin
             table_rd_valid <= 1'b0;
             read_state     <= READ_IDLE;
           end
@@ -359,9 +366,9 @@ module regfile (
   logic [31:0] table_low;
   logic [31:0] low_next;
 
-  assign low_load = (read_state == READ_TABLE && table_done)
+  assign low_load = (read_state == READ_TABLE && table_answer)
                  || (read_state == READ_ANSWER && read_address == ADDR_TABLE_DATA_HI);
-  assign low_next = read_state == READ_TABLE ? table_data[31:0] : direct_word[31:0];
+  assign low_next = read_state == READ_TABLE ? table_word[31:0] : direct_word[31:0];
 
   clock_gate u_low_gate (
     .clk         (clk),
@@ -420,7 +427,7 @@ module regfile (
     endcase
   end
 
-  assign reg_read_done = (read_state == READ_ANSWER) || (read_state == READ_TABLE && table_done);
-  assign reg_read_data = read_state == READ_TABLE ? table_data[63:32] : register_word;
+  assign reg_read_done = (read_state == READ_ANSWER) || (read_state == READ_TABLE && table_answer);
+  assign reg_read_data = read_state == READ_TABLE ? table_word[63:32] : register_word;
 
 endmodule
