@@ -1,0 +1,74 @@
+THREADS ?= 8
+PYTHON_EXE ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_VARIANT ?= base
+
+WORK_HOME := $(CURDIR)/build/flow
+RESULTS := $(WORK_HOME)/results/ihp-sg13g2/cardamom/$(FLOW_VARIANT)
+REPORTS := $(WORK_HOME)/reports/ihp-sg13g2/cardamom/$(FLOW_VARIANT)
+ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
+        FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(THREADS)
+
+SRAM_CELLS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM_VIEWS := $(foreach cell,$(SRAM_CELLS),$(foreach corner,slow_1p08V_125C fast_1p32V_m55C,$(WORK_HOME)/views/$(cell)_$(corner).lib))
+
+.PHONY: all synth floorplan place cts route final signoff ci model picture clean-flow
+
+all: final
+
+# FLOW STAGES
+# Each stage starts from the database that the stage before saved under build/flow/.
+
+synth: $(SRAM_VIEWS)
+	$(ORFS) synth
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+
+# SRAM VIEWS
+# The kit's SRAM views give A_DOUT a max_capacitance of 6.4e-14 in pF, which stops repair_design.
+# The flow reads copies with 0.064 pF, where the pin's delay tables end.
+
+$(WORK_HOME)/views/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
+	mkdir -p $(dir $@)
+	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
+
+# CHECKS
+
+# CI runs the flow through global placement and stops on an unconstrained endpoint, a constraint
+# that matches nothing, an illegal macro or an unconnected supply
+ci: floorplan
+	$(ORFS) 3_3_place_gp
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_check.tcl RUN_LOG_NAME_STEM=ci_check \
+	  CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
+	signoff run signoff/cardamom.toml --early $(RESULTS)/3_3_place_gp.odb
+
+signoff: final
+	signoff run signoff/cardamom.toml
+
+# OTHER
+
+model:
+	$(MAKE) -C model
+
+PICTURE_ODB ?= $(RESULTS)/3_place.odb
+PICTURE_PNG ?= $(REPORTS)/layout.png
+
+picture:
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_BOXES=$(PICTURE_PNG:.png=.boxes) openroad -exit -no_init flow/picture.tcl
+	$(PYTHON_EXE) flow/picture.py $(PICTURE_PNG:.png=.boxes) $(PICTURE_PNG)
+
+clean-flow:
+	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects

@@ -1,0 +1,8 @@
+# TIMING REPAIR AFTER THE TREE
+# The SDC is read again with the tree built, so that port budgets count from the real clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(CARDAMOM_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
