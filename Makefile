@@ -12,7 +12,7 @@ ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME
 SRAM_CELLS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 SRAM_VIEWS := $(foreach cell,$(SRAM_CELLS),$(foreach corner,slow_1p08V_125C fast_1p32V_m55C,$(WORK_HOME)/views/$(cell)_$(corner).lib))
 
-.PHONY: all synth floorplan place cts route final signoff ci model picture clean-flow
+.PHONY: all synth floorplan place cts route final signoff ci model picture clean-flow check-floorplan check-floorplan-fault
 
 all: final
 
@@ -54,6 +54,21 @@ ci: floorplan
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_check.tcl RUN_LOG_NAME_STEM=ci_check \
 	  CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
 	signoff run signoff/cardamom.toml --early $(RESULTS)/3_3_place_gp.odb
+
+# Floorplan and scan targets on a placed database; items listed in signoff/pending print as open
+CHECK_ODB ?= $(RESULTS)/3_place.odb
+ROUTING_LAYERS := $(foreach end,MIN MAX,$(end)_ROUTING_LAYER=$(shell sed -n 's/^export $(end)_ROUTING_LAYER = //p' flow/config.mk))
+FLOORPLAN_CHECK := $(ROUTING_LAYERS) openroad -exit -no_init -threads $(THREADS) flow/floorplan_check.tcl
+
+check-floorplan:
+	CHECK_ODB=$(CHECK_ODB) $(FLOORPLAN_CHECK)
+
+# The same check on a deliberately broken copy must fail on the macro orientation
+check-floorplan-fault:
+	mkdir -p $(WORK_HOME)/checks
+	CHECK_ODB=$(CHECK_ODB) FAULT_ODB=$(WORK_HOME)/checks/fault.odb openroad -exit -no_init flow/floorplan_fault.tcl
+	! CHECK_ODB=$(WORK_HOME)/checks/fault.odb $(FLOORPLAN_CHECK) > $(WORK_HOME)/checks/fault.log 2>&1
+	grep -q "^FAIL  macro_orientation" $(WORK_HOME)/checks/fault.log
 
 signoff: final
 	signoff run signoff/cardamom.toml
