@@ -3,7 +3,15 @@ Cardamom-ERT design review
 
 Before any design work, the specification was read against the requirements by reviewers who had no part in writing it. They worked concrete cases through it by hand, recomputed its budgets and reported only faults that they could show with a failing case. No flow or simulation was run for the review. Findings R1 to R21 come from that reading. Cases C1 to C6 come from a second reading of the same kind, which worked the walk, the SMP exchange and the resets through the interface note (Cardamom-ERT interface). The specification and the interface note carry every fix below.
 
-Tests are named by run for now, since the run names of the bench are not final. No bench, model or flow run exists yet, so every row is planned.
+Cases M1 to M4 were found by the two Murphi models, and the interface note and the RTL took their fixes. Each is shown by a counterexample run that turns the fix off and must make rumur report an error. Cases B1 to B3 are faults that the testbench found in the RTL, which were then fixed.
+
+The last column names what covers each row now:
+
+- bench: a run of the top-level testbench by its name (``+test=NAME``). The figures are from the RTL of commit d61dc8a, on which all twelve runs pass.
+- model: SMP walk (model/smp_walk.m) or hash pipeline (model/hash_pipeline.m), run by ``make model``, with the counterexample run where one applies.
+- floorplan check: flow/floorplan_check.tcl on the placed database (utilization, keep-outs, macro orientation, hash channels, pin sides, scan chains, routing layers).
+
+A part that needs a stage or script we have not run yet says "not yet run".
 
 .. list-table::
    :header-rows: 1
@@ -18,134 +26,169 @@ Tests are named by run for now, since the run names of the bench are not final. 
      - An OPEN from phy 23 with tag 255 needs 17 header bits with a 4-bit type, and a decision needs 19.
      - serious
      - A 2-bit type on the west bus and a 1-bit type on the east bus, so the OPEN header takes 15 bits and the decision 16.
-     - bench: lookup run, source phy 23, tag 255 and a direct hit on phy 23 (planned)
+     - bench: lookups run, source phy 23, tag 255 and a direct hit on phy 23
    * - R2
      - A DISCOVER to a second-level expander needs its 64-bit target and 10 request bytes, 10 beats in all, so the walk cannot go past the first level.
      - serious
      - The SMP request is a 5-beat descriptor and the connection manager builds the frame. ``east_tx`` keeps a 4-entry decision queue ahead of requests that have not started.
-     - bench: discovery run with a second-level expander and lookups at full rate (planned)
+     - bench: discovery run, a second-level expander behind wide port 0 with lookups at full rate through every walk; bench: workload run
    * - R3
      - Four BROADCASTs during one walk, or a core reset, bring a 2-bit walk generation back to an old value, and a removed drive survives the sweep.
      - serious
      - A found bit per route entry, cleared at every walk start and restart. The sweep deletes entries whose found bit is clear, and a start during a sweep only sets a flag.
-     - bench: topology run with five BROADCASTs after a drive removal; bench: reset run with a core reset between walks; model: SMP exchange (planned)
+     - bench: broadcast run, five BROADCASTs after a drive removal and a core reset between walks; model: SMP walk, restarts on topology changes and an extra BROADCAST
    * - R4
      - A drive moves from wide port 0 to 1, the walk inserts (A, 1), and the sweep of the old entry deletes the first way holding A, so OPENs to A go subtractive.
      - serious
      - An insert of an address already held rewrites that way's port. A delete clears only a way whose address and port both match.
-     - bench: topology run, drive moved between the wide ports (planned)
+     - bench: discovery run, drive moved between the wide ports; bench: exchange run, drive moved during a walk (M2); model: SMP walk
    * - R5
      - B at index 0 is removed and the walk writes A, previously at index 1, at index 0. The sweep then deletes index 1 with A's hash entry, and B's hash entry is left behind.
      - serious
      - First fixed by a search that cleared the old entry. Replaced by the recording rule of C2, under which entries never move.
-     - bench: topology run whose change would shift route indexes, tables checked against the reference model (planned)
+     - bench: discovery run, the device at route index 0 leaves and new drives follow, tables checked against the reference model. The SMP walk model has one phy per expander and leaves this case out.
    * - R6
      - With one shared 9-bit index, 512 distinct addresses refuse at least one insert in about 85% of tables, and the refused address routes subtractive.
      - serious
      - A different index fold per way, about 0.1% refusal at 512 addresses. A refusal is counted and raised as cause ``refused``.
-     - bench: hash fill of 512 addresses with each lookup checked, and a directed fill of one address's four way slots (planned)
+     - bench: hash run, 480 drives recorded with lookups aimed at each one, and five addresses with the same four way indexes, of which the fifth is refused and raises ``refused`` and ``irq``. The fill holds about 485 addresses, not 512.
    * - R7
      - With both FIFO pointers at 5, a link reset clears the write pointer, the read side counts 11 entries and replays eight old messages, and a lookup right after release is dropped.
      - serious
      - One FIFO reset on both pointers, released through each side's synchronizer, with the write side waiting for the read side. ``link_rx`` drops a cut message whole, and the core reset acts at an east message boundary.
-     - bench: reset run, each reset alone in mid-traffic, at each cycle of a transfer, with an access in the first cycle after release (planned)
+     - bench: resets runs (seeds 4 and 5), core and link reset alone in mid-traffic, all resets together, a chip reset at each core cycle after the last beat of an OPEN, a link reset at 4-cycle steps around the end of an OPEN, register reads and lookups right after release
    * - R8
      - From an all-ones start every hash way reads valid and each insert is refused. BIST during traffic leaves the tables on its last pattern.
      - serious
      - Zero fill of all nine macros after chip reset, core reset and BIST, reported by ``STATUS.fill_done``. BIST runs only while the core is held in reset, and a walk follows.
-     - gatesim from random and all-ones starts; bench: BIST run with lookups and a walk after it (planned)
+     - bench: registers run, BIST with the core held in reset, then lookups and a walk; bench: fill run, lookups across the fill after chip and core resets. Gate-level runs from random and all-ones starts: not yet run.
    * - R9
      - Shifting a pattern through the core-reset register bit resets the core in mid-shift.
      - serious
      - In test mode each domain's reset comes from ``rst_n``, the register-bit resets and the ``spi_csn`` clear are gated off, and clock gates take their test enable from ``scan_en``.
-     - scan shift simulation through all four chains (planned)
+     - scan shift simulation through all four chains: not yet run. The floorplan check holds only the chains’ lengths and pads.
    * - R10
      - A late DISCOVER response lets the walk complete without it, and the sweep deletes that phy's devices although nothing moved.
      - serious
      - Timed-out requests are retried, and a walk that ends with a request unanswered does no sweep and raises ``walk_incomplete``.
-     - bench: SMP error run, one response held past the timer (planned)
+     - bench: smp run, a request never answered gives no sweep, ``walk_incomplete`` and unchanged tables; bench: exchange run, late answer after a timeout
    * - R11
      - A 32-byte REPORT GENERAL response or an error response leaves its slot waiting for eight chunks until it times out.
      - moderate
      - The neighbour marks the final chunk.
-     - bench: SMP error run, short and error responses (planned)
+     - bench: smp run, short REPORT GENERAL, error and 112-byte responses
    * - R12
      - An unmatched OPEN from the subtractive phy would be sent back out of it, and an OPEN to the chip's own address has no result.
      - moderate
      - The OPEN carries its source phy, the subtractive phy is a register, and both outcomes are specified.
-     - bench: lookup run, both cases (planned)
+     - bench: lookups run, own address and unmatched OPENs from and not from the subtractive phy
    * - R13
      - At 10 MHz an SPI read leaves the core 50 ns, against about 51 ns to synchronize, arbitrate and read, or 85 ns behind an insert.
      - moderate
      - 8 dummy clocks in a read frame, about 94 core cycles.
-     - bench: SPI run, reads at 10 MHz while inserts run (planned)
+     - bench: registers run, table reads at 10 MHz while a walk inserts; bench: workload and stress runs, SPI reads beside full-rate lookups
    * - R14
      - An insert reads at r and writes at r+3, and a lookup with S1 at r+2 compares at r+4 against data read before the write.
      - moderate
      - The hash bank model fixes how long the pending record is kept.
-     - model: hash bank pipeline; bench: lookup run with S1 at each offset from an insert's read (planned)
+     - model: hash pipeline, which sets the record’s life to the cycle after the write (counterexample run PENDING_HOLD); bench: hash and stress runs, lookups aimed at addresses while they are inserted. The bench does not step S1 through each offset from an insert’s read.
    * - R15
      - Maintenance that takes a lookup's S1 cycle adds a cycle to a latency budget with none spare.
      - moderate
      - A lookup always wins the macro port.
-     - bench: sustained run with SPI reads and inserts (planned)
+     - bench: workload run, full-rate lookups with SPI reads and a walk’s inserts, 5.000 link cycles per lookup
    * - R16
      - Back-to-back one-beat messages fill 6 to 7 of the 8 FIFO entries as the writer sees them, and a 2-cycle stall at dispatch overflows it.
      - moderate
      - Dispatch takes one message in each core cycle, and a start during a sweep only sets a flag.
-     - bench: burst of one-beat messages during a sweep (planned)
+     - bench: stress run, one-beat messages back to back over a walk and its sweep
    * - R17
      - An address that differs only in its NAA nibble hits, a split direct compare mixes old and new attached addresses, and a phy with its link down still matches.
      - moderate
      - Table hits require NAA 5, the direct compare samples all 64 bits in one cycle, and direct matches are qualified by the attached state.
-     - bench: lookup run, one case each (planned)
+     - bench: lookups run, NAA nibble, single-bit changes across all 64 bits, link state and device type, attached address changed under traffic
    * - R18
      - A 30 um route-store channel has about 20,800 um2 of rows for about 17,000 um2 of cells, 94 to 98% full after tree and repair.
      - moderate
      - 46 um route-store channels, about half full before repair.
-     - channel density in the first placement's report (planned)
+     - floorplan check: keep-outs and macro orientation in the column. Channel density in a run record: not yet run.
    * - R19
      - With balanced clocks, SRAM input hold of about 1.0 ns against 0.43 ns flop clock-to-output misses by about 0.6 ns on each written input.
      - moderate
      - SRAM clock pins tapped about 0.7 ns ahead of the registers beside them, leaving about 1.7 ns on the read path.
-     - sign-off timing, hold at the fast corner and read path at the slow corner after clock tree synthesis (planned)
+     - sign-off timing after clock tree synthesis, hold at the fast corner and read path at the slow corner: not yet run
    * - R20
      - Counted from the pads, the pipeline with a cross-die stage comes to 12.9 of 13 cycles, and a figure counted from the capture edge cannot show a miss.
      - moderate
      - Latency counts from the launch edge of the last beat, the RTL figure is held to 13, routed pad and tree delays are added by our script, and no cross-die stage is planned.
-     - bench: sustained run latency figure; pad-to-pad latency script (planned)
+     - bench: workload run, worst RTL latency 11.17 core cycles. Pad-to-pad latency script: not yet run.
    * - R21
      - 0.75 mm2 of netlist grows to about 0.87 mm2, 62 to 65% of the free area of a 1310 um core.
      - moderate
      - The width comes from the placed area after tree and repair, about 1415 um of core and 2125 um of die.
-     - utilization script after clock tree synthesis, before RTL freeze (planned)
+     - floorplan check: utilization, 43.1% of the free core area in run r01 before the clock tree. Utilization after the tree and repair: not yet run.
    * - C1
      - Phy events do not start a walk, so the walk at the end of the fill finds nothing attached and the route tables stay empty after power-up.
      - serious
      - A phy event that changes the link state, device type or attached address of a table-routing phy starts a walk.
-     - bench: discovery run from power-up with phy events and no BROADCAST (planned)
+     - bench: discovery run, phy events on table-routing phys start the walk; the first walk of each run starts from phy events alone
    * - C2
      - A drive replaced at the same route position is overwritten in the route table, and its hash entry is left for good.
      - serious
      - New addresses go to the lowest invalid route index. The old entry keeps its found bit clear, and the sweep deletes it with its hash entry.
-     - bench: topology run, drive replaced at the same position, old address checked to miss (planned)
+     - bench: discovery run, drive replaced at the same position, old address looked up afterwards
    * - C3
      - A late SMP response is taken as the answer to a reused slot, also after two quick restarts that bring the walk bit back, or after a core reset.
      - serious
-     - Slot quarantine after a timeout, a restart or a core reset, until the final chunk arrives or a further ``SMP_TIMEOUT`` passes.
-     - model: SMP exchange; bench: SMP error run, late response after two restarts and after a core reset (planned)
+     - Slot quarantine after a timeout, a restart or a core reset, until the final chunk arrives or a further ``SMP_TIMEOUT`` passes. Lengthened by M1.
+     - model: SMP walk (counterexample runs QUARANTINE_AFTER_TIMEOUT and RESTART_QUARANTINE_FROM_REQUEST); bench: exchange run, late answer after a timeout and two quick restarts. A late response after a core reset: not yet run.
    * - C4
      - Phy events lost during a link or core reset leave the attached addresses wrong.
      - serious
      - Either reset marks every phy unattached. The link layer resends all phy events once ``STATUS.west_ready`` is 1, and a walk follows.
-     - bench: reset run, phy events during each reset and resent after it (planned)
+     - bench: resets and broadcast runs, ``PHY_UP`` reads 0 in each reset and every phy event is resent after it. Phy events sent during a reset: not yet run.
    * - C5
      - An SMP request does not say which wide port leads to its target, so the connection manager cannot route it.
      - serious
      - A wide-port bit in the SMP request header.
-     - bench: discovery run with expanders on both wide ports, port bit checked by the connection manager model (planned)
+     - bench: discovery run with expanders on both wide ports. The connection manager model checks the port bit of every request in every run.
    * - C6
      - A response longer than 64 bytes wraps a 3-bit offset, so chunk 8 overwrites bytes 0 to 7 and chunk 11 the attached address in bytes 24 to 31.
      - serious
      - A 7-bit chunk number. Chunks 8 and above are discarded, but their final flag is acted on.
-     - bench: discovery run with DISCOVER responses past 64 bytes (planned)
+     - bench: smp run, a 112-byte DISCOVER response whose bytes past 64 would overwrite the record
+   * - M1
+     - A request is outstanding at a restart and its slot is quarantined for ``SMP_TIMEOUT`` from the restart. Two quick restarts bring the walk bit back, the slot is reused, and the old response, still within twice ``SMP_TIMEOUT`` of its request, is taken as the new answer.
+     - serious
+     - A slot restarted or reset stays quarantined until its final chunk or twice ``SMP_TIMEOUT`` after its request, the same end as a timed-out slot. After a chip or core reset every slot is quarantined for twice ``SMP_TIMEOUT``.
+     - model: SMP walk, counterexample run RESTART_QUARANTINE_FROM_REQUEST; bench: exchange run, two quick restarts with the old answer at 1.9 times ``SMP_TIMEOUT``. The bench holds the first request after a reset to one ``SMP_TIMEOUT`` only, so the doubled reset quarantine is not yet checked.
+   * - M2
+     - A drive moves from wide port 0 to 1 during a walk, and port 1's DISCOVER is answered before port 0's older one, so the hash ends at (A, 0) with A in both tables. The next walk finds A in port 1's table and makes no insert, and its sweep deletes (A, 0). A is then missing from the hash while its route entry stays.
+     - serious
+     - A device whose route entry is found is inserted again with its wide port. An insert of a held address only rewrites the port, so this costs one read-modify-write per device per walk.
+     - model: SMP walk, counterexample run INSERT_WHEN_FOUND; bench: exchange run, drive moved from port 0 to port 1 during a walk with port 1 answered first
+   * - M3
+     - One REPORT GENERAL answered with a non-zero function result is taken as an expander with nothing attached. The walk completes, and the sweep deletes every drive behind that port although nothing moved.
+     - serious
+     - A non-zero function result counts as no answer. The request is sent again, at most twice, and the walk then ends incomplete with no sweep. PHY VACANT (0x10) in a DISCOVER is an answer with nothing attached. The DISCOVERs of an expander whose REPORT GENERAL stays unanswered are not sent, since the first model deadlocked waiting for them.
+     - model: SMP walk, counterexample run RESEND_FAILED_RESULT; bench: smp run, failed results answered on a resend, and a REPORT GENERAL failed or unanswered on every send. A PHY VACANT response: not yet run.
+   * - M4
+     - A lookup reads a set just before the zero fill reaches it, the fill writes that set and raises ``fill_done``, and the lookup's compare two cycles later hits on the power-up contents.
+     - serious
+     - The fill gate is sampled with the lookup's read in S1 and travels with it to the compare.
+     - model: hash pipeline, counterexample run FILL_GATE_AT_READ; bench: fill run (B3)
+   * - B1
+     - A ``TABLE_DATA_HI`` read while the core is held in reset waits for table units that are in reset and never answer. The SPI read handshake falls out of step, and later register reads return wrong data.
+     - serious
+     - While the core is in reset the register file ends a table read at once with zero, as the interface note requires.
+     - bench: registers run, route table, hash way and expander list read with the core held in reset for BIST
+   * - B2
+     - A link reset also cleared the direct-compare stages of ``attach_table``. A lookup in flight then lost its own-address or direct hit and received a wrong decision, where it should have finished with its own result.
+     - serious
+     - A link reset clears only the phy state. The compare stages stay on the core reset with the rest of the lookup pipeline.
+     - bench: resets run, link reset at offsets around the end of an OPEN
+   * - B3
+     - A lookup whose S1 fell while the zero fill held the macros made no read, and its compare, after ``fill_done`` had risen, hit on stale capture data. This is the fault of M4 as the RTL first had it.
+     - serious
+     - The fix of M4, with the gate also closed while the fill or BIST holds the macros.
+     - bench: fill run, OPENs at full rate across the fill after a chip reset, after a core reset and with the tables full

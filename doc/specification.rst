@@ -3,9 +3,9 @@ Cardamom-ERT specification
 
 Cardamom-ERT is the route-table engine of a SAS drive-shelf expander. It sits between the link-layer device on the west side of the board and the connection manager on the east side. Every OPEN that the link layer receives is looked up here and answered on the east bus with a one-beat decision. Behind the lookups, a discovery engine walks the expanders attached to the 8 table-routing phys and keeps the route tables and the hash table current.
 
-The chip is one flat level in IHP SG13G2: a 67-pad ring around a core of about 32,000 cells and nine single-port SRAMs, clocked at 117.5 MHz (8.51 ns). We harden no partition. Each unit exists once, and a partition boundary would only cut across the lookup path. What is seen at the pins and in the registers is fixed in the interface note (Cardamom-ERT interface), and this specification does not repeat its encodings.
+The chip is one flat level in IHP SG13G2: a 67-pad ring around a core of about 30,000 cells and nine single-port SRAMs, clocked at 117.5 MHz (8.51 ns). We harden no partition. Each unit exists once, and a partition boundary would only cut across the lookup path. What is seen at the pins and in the registers is fixed in the interface note (Cardamom-ERT interface), and this specification does not repeat its encodings.
 
-Figures marked as estimates come from hand calculation or from the SRAM and pad Liberty at the slow corner, not from a run. Measured figures replace them by the name of the run that gave them. The die outline below is provisional until RTL freeze, when it is fixed from the area measured after clock tree synthesis and repair.
+Figures marked as estimates come from hand calculation or from the SRAM and pad Liberty at the slow corner, not from a run. Measured figures name the run that gave them: a flow run by its record (r01), a testbench run by its name (workload run). The die outline below is provisional until RTL freeze, when it is fixed from the area measured after clock tree synthesis and repair.
 
 Units
 -----
@@ -100,9 +100,9 @@ Units
      -
      -
 
-The cell estimates add up to about 31,700. Macros, clock gates and synchronizers sit behind wrappers: ``sram_512x64`` and ``sram_256x64`` (RM_IHPSG13_1P_512x64_c2_bm_bist and RM_IHPSG13_1P_256x64_c2_bm_bist, ``A_DLY`` tied high), ``clock_gate`` (sg13g2_slgcp_1), ``clock_mux``, ``sync_2ff`` and ``reset_sync``. SG13G2 has no enable flop, so wide register banks (attached addresses, SMP buffer words, FIFO entries) are written through clock gates rather than enable muxes.
+The cell estimates add up to about 31,700. The synthesis of run r01 gave 27,228 logic cells and 6,319 flip-flops, so the estimates run high. Macros, clock gates and synchronizers sit behind wrappers: ``sram_512x64`` and ``sram_256x64`` (RM_IHPSG13_1P_512x64_c2_bm_bist and RM_IHPSG13_1P_256x64_c2_bm_bist, ``A_DLY`` tied high), ``clock_gate`` (sg13g2_slgcp_1), ``clock_mux``, ``sync_2ff`` and ``reset_sync``. SG13G2 has no enable flop, so wide register banks (attached addresses, SMP buffer words, FIFO entries) are written through clock gates rather than enable muxes.
 
-``SMP_SLOTS`` sets the size. Each slot holds one outstanding SMP request with its tag, timer and 64-byte response buffer, about 1,200 cells (estimate). We start with 4 and accept 2 to 6. After the first synthesis it is set to the value that brings the logic nearest 32,000 cells. Discovery time scales inversely with it and the lookup rate does not depend on it.
+``SMP_SLOTS`` sets the size, and it is 6. Each slot holds one outstanding SMP request with its tag, timer and 64-byte response buffer. We planned 4 and accepted 2 to 6, to be set after the first synthesis to the value that brings the logic nearest 32,000 cells. The first flat synthesis gave 20,649 logic cells with four slots and 21,925 with six, about 640 cells a slot against the 1,200 we had estimated. Every accepted count stays below 32,000, so we took the nearest, 6. Discovery time scales inversely with it and the lookup rate does not depend on it.
 
 Lookup pipeline
 ---------------
@@ -154,7 +154,7 @@ Pads and clock trees at both ends (estimate)                 0.85
 Pad to pad (estimate)                                        12.03
 ============================================================ ====================
 
-This leaves about one cycle against the limit. A separate west input stage would cost 1.18 cycles and a register stage for the cross-die wire one more, so we plan neither. The bench measures the RTL part in the sustained run over all phases of the two clocks, and a script of ours adds the pad and tree delays from the routed timing. A decision can wait behind at most one SMP request that has already started (5 beats, 10 core cycles), which the limit leaves out as contention.
+This leaves about one cycle against the limit. A separate west input stage would cost 1.18 cycles and a register stage for the cross-die wire one more, so we plan neither. The bench measures the RTL part in the sustained run over all phases of the two clocks, and a script of ours adds the pad and tree delays from the routed timing. The workload run measured 11.17 core cycles at worst on the RTL of commit d61dc8a. The pad-to-pad figure has not been measured yet. A decision can wait behind at most one SMP request that has already started (5 beats, 10 core cycles), which the limit leaves out as contention.
 
 Table maintenance and ordering
 ------------------------------
@@ -164,11 +164,13 @@ A hash entry holds 60 address bits, a 3-bit wide port and a valid bit. A route e
 - Insert, delete and the found-bit passes are read-modify-write operations. The hash bank runs one operation at a time, so two inserts never pick the same free way.
 - An insert of an address that a way already holds at its index rewrites that way's port and never takes a second way. Otherwise it takes the lowest-numbered invalid way, or is refused, counted in ``REFUSED_COUNT`` and raised as cause ``refused``.
 - A delete carries the port and clears only a way whose address and port both match.
-- A lookup whose S1 falls after an operation's read, and before that operation's write is visible to the lookup's compare, matches each way's index against the pending operation and takes the pending entry in place of the way it replaces. A lookup therefore sees every operation whose read came before its own read. The hash bank model fixes how many cycles the pending record must be kept.
+- A lookup whose S1 falls after an operation's read, and before that operation's write is visible to the lookup's compare, matches each way's index against the pending operation and takes the pending entry in place of the way it replaces. A lookup therefore sees every operation whose read came before its own read.
+- An operation reads in a cycle r that no lookup takes, sets its pending record at r+2 and writes in the first free cycle from r+3, which is r+3 or r+4 because a lookup always wins the port. The record forwards in every S3 from r+3 through the cycle after the write. The hash pipeline model shows that a record dropped one cycle earlier lets a lookup with S1 at r+2 miss the insert.
 - An operation completes some cycles before the pins can show it. The interface guarantees its effect for every OPEN whose last beat arrives 12 core cycles or more after ``STATUS.hash_busy`` falls.
-- After a chip reset, a core reset and a BIST run, all nine macros are zero-filled in parallel through their BIST ports. The fill writes 512 words per macro and ends within about 1,100 core cycles (estimate). Until ``STATUS.fill_done`` rises the hash bank gives no table hit, and its rise starts a walk.
+- After a chip reset, a core reset and a BIST run, all nine macros are zero-filled in parallel through their BIST ports. The fill writes one word a cycle, 512 words in a 512x64 macro, and takes about 520 core cycles. Until ``STATUS.fill_done`` rises the hash bank gives no table hit, and its rise starts a walk.
+- The fill gate is sampled with the lookup's read in S1 and travels with it to the compare, and it is closed while the fill or BIST holds the macros. Sampled at the compare, it lets a lookup that read a set just before the fill wrote it hit on power-up contents (Cardamom-ERT design review, cases M4 and B3).
 - BIST runs only while the core is held in reset, so the tables are not live during a march. It runs March C- with all-zero and all-one data over all nine macros in parallel, 10 operations on each of 512 words for each data pattern, about 10,000 core cycles.
-- SPI table reads wait for lookups and for at most one insert or delete. The 8 dummy clocks of a read frame give the core about 94 cycles (800 ns at 10 MHz) to fetch the word.
+- SPI table reads wait for lookups and for at most one insert or delete. The 8 dummy clocks of a read frame give the core about 94 cycles (800 ns at 10 MHz) to fetch the word. While the core is in reset the table units never answer, so the register file ends a table read at once with zero.
 
 After a completed walk and its sweep, the hash table holds one entry for each address of a valid route entry, with that entry's wide port, as long as no address is reachable through both wide ports.
 
@@ -182,10 +184,12 @@ A walk starts on the end of the zero fill, on a BROADCAST (CHANGE) from any phy,
 - The walk first clears the found bit of every route entry, in one read-modify-write pass over the four route-store macros in parallel (512 reads and 512 writes, about 1,100 core cycles).
 - For each wide port it takes the attached expander from the lowest attached phy of the port with device type 2, and puts it in the expander list with its wide port.
 - Each listed expander is asked with REPORT GENERAL for its phy count and then with DISCOVER for each phy. The fields used, and the rule for what counts as attached, are in Cardamom-ERT interface, section The walk.
-- To record a device at wide port W, the walk reads W's table, one copy of it, from index 0 upwards. A hit sets the entry's found bit. Otherwise the address is written at the lowest route index whose entry was invalid, with valid and found set, in all four copies, and an insert (address, W) goes to the hash bank. The same pass finds both the hit and the lowest invalid index. Entries never move, so a device that stays in place keeps its index and its hash entry.
+- To record a device at wide port W, the walk reads W's table, one copy of it, from index 0 upwards. A hit sets the entry's found bit and sends the insert (address, W) to the hash bank again, which only rewrites the port of a held address. Without it, a drive that moves between the wide ports during a walk can keep its route entry and lose its hash entry at the next sweep (Cardamom-ERT design review, case M2). Otherwise the address is written at the lowest route index whose entry was invalid, with valid and found set, in all four copies, and an insert (address, W) goes to the hash bank. The same pass finds both the hit and the lowest invalid index. Entries never move, so a device that stays in place keeps its index and its hash entry.
 - A search takes at most 256 reads. The route store is not on the lookup path, so it reads one word a cycle, and recording 512 addresses into full tables takes at most about 131,000 reads, 1.1 ms (estimate).
 - A device is not recorded when its address is the chip's SAS address (``OWN_ADDR``) or that of an expander already in the list, and a device whose NAA nibble is not 5 is ignored. A recorded expander also goes into the expander list and is walked in turn.
 - When every listed expander has been asked and every request answered, the walk completes and the sweep runs. The sweep clears each valid route entry whose found bit is clear and deletes its address with that wide port from the hash table. A replaced drive loses its hash entry this way, and a drive moved to the other wide port has already been inserted with its new port, so the delete of the old pair finds nothing to clear.
+- A DISCOVER answered with function result PHY VACANT (0x10) has nothing attached. Any other non-zero function result counts as no answer. The request is sent again, at most twice, and the walk then ends incomplete. Taken as "nothing attached", one failed REPORT GENERAL would let the sweep delete every device behind its port.
+- When a REPORT GENERAL stays unanswered, its expander's DISCOVERs are not sent, so the walk still ends.
 - A walk that ends with a request still unanswered after its retries does no sweep, raises ``walk_incomplete`` and leaves the tables as they are.
 
 SMP exchange
@@ -197,10 +201,11 @@ An SMP request is a 5-beat descriptor on the east bus: slot, walk bit, function,
 - The walk bit flips at every walk start and restart.
 - The chunk number is 7 bits. Chunks 0 to 7 fill the 64-byte buffer. The data of chunk 8 and above is discarded, but its ``final`` flag is acted on.
 - A request with no final chunk after ``SMP_TIMEOUT`` core cycles times out and is sent again, at most twice, from a different slot when one is free.
-- A slot whose request timed out, or was outstanding at a restart or a core reset, is quarantined. It is reused only after its final chunk arrives, which is then dropped, or after a further ``SMP_TIMEOUT`` cycles. The slot table is cleared by the chip reset only, so the quarantine survives a core reset.
+- A slot whose request timed out, or was outstanding at a restart, is quarantined. It is reused only after its final chunk arrives, which is then dropped, or twice ``SMP_TIMEOUT`` after its request was sent, whichever comes first. A quarantine of one ``SMP_TIMEOUT`` from the restart is too short, because two quick restarts bring the walk bit back while the old response may still come.
+- After a chip or core reset every slot is quarantined for twice ``SMP_TIMEOUT``, since a request from before the reset may still be answered. The first walk after a reset sends its first request no earlier than that.
 - A chunk for a free or quarantined slot, or with a walk bit other than its slot's, is dropped and counted in ``SMP_DROP_COUNT``.
 
-Before the RTL of ``hash_bank`` and ``discovery`` is written, two Murphi models are checked with rumur at the smallest size at which requests collide. One covers the SMP exchange with the walk (slots, walk bit, timeouts, retries, quarantine, restarts, found bits and the sweep). The other follows the hash bank pipeline cycle by cycle with its tables, its forwarding and the lookup priority at the port. Their results and what they leave out are recorded under Verification.
+Two Murphi models are checked with rumur at the smallest size at which requests collide. One covers the SMP exchange with the walk (slots, walk bit, timeouts, retries, quarantine, restarts, found bits and the sweep). The other follows the hash bank pipeline cycle by cycle with its tables, its forwarding and the lookup priority at the port. Their results and what they leave out are recorded under Verification.
 
 Clocks and modes
 ----------------
@@ -244,13 +249,13 @@ Link         ``CONTROL.link_reset``    ``link_rx``, FIFO, attached state        
 SPI frame    ``spi_csn`` high          SPI shift register and bit counter                              100 ns
 ============ ========================= =============================================================== ========================
 
-The register file, the counters, ``OWN_ADDR``, ``SUBTRACTIVE``, ``SMP_TIMEOUT`` and the SMP slot table are cleared by the chip reset only. No port accepts a transfer while the logic behind it is in reset.
+The register file, the counters, ``OWN_ADDR``, ``SUBTRACTIVE`` and ``SMP_TIMEOUT`` are cleared by the chip reset only. No port accepts a transfer while the logic behind it is in reset.
 
 Core reset alone
-  The bit takes effect at the next east message boundary, so an SMP request on the east bus is never cut. ``east_valid`` then stays low. The FIFO is cleared and ``link_rx`` drops every beat until the core is out of reset. Every phy is marked unattached, and outstanding SMP slots become quarantined. On release the zero fill runs, and a walk follows it.
+  The bit takes effect at the next east message boundary, so an SMP request on the east bus is never cut. ``east_valid`` then stays low. The FIFO is cleared and ``link_rx`` drops every beat until the core is out of reset. Every phy is marked unattached, and every SMP slot is quarantined for twice ``SMP_TIMEOUT``. On release the zero fill runs, and a walk follows it.
 
 Link reset alone
-  ``link_rx`` and the FIFO are cleared and west beats are dropped. Every phy is marked unattached. Lookups already past S0 finish and get their decisions. Discovery continues, and any response lost meanwhile is handled by its timeout and retry.
+  ``link_rx`` and the FIFO are cleared and west beats are dropped. Every phy is marked unattached. Lookups already past S0 finish and get their decisions, because the direct-compare stages of ``attach_table`` stay on the core reset and only the phy state takes the link reset. Discovery continues, and any response lost meanwhile is handled by its timeout and retry.
 
 Either of them, alone or together
   ``msg_fifo`` has a single reset, the OR of the link and core resets, asserted on both pointers together and released on each side through its own ``reset_sync``. The write side writes only after it has seen, through a synchronizer, that the read side is out of reset. A reset of one side therefore never replays or drops an entry. ``link_rx`` tracks message boundaries from the chip reset alone, and after a link or core reset it takes a header only after a beat with ``last`` or an idle cycle, so a message cut by the reset is dropped whole. Once ``STATUS.west_ready`` is 1 the link layer resends the phy event of every phy, and those that find an attached table-routing phy start a walk. With both resets the FIFO opens when the later of the two is released.
@@ -301,6 +306,8 @@ Core width
 
 Die width
   1415 + 70 + 640 = 2125 um, against a height of 2890 um.
+
+The first placement (run r01) came to 39,181 cells and 0.693 mm2 with scan and repair buffers, before the clock tree and with no timing repair. That is 43.1% of the free core area against the 54% target, so this outline is provisional and will be narrowed at RTL freeze. The same run had a worst setup slack of -6.0 ns with ideal clocks and a global routing overflow of about 377,000, mostly on Metal2 and Metal4. The run record r01 gives the causes.
 
 With the clock band at the bottom of the core, the hash channels lie at 740 to 800 um and 1223 to 1283 um inside the core, 1095 to 1155 um and 1578 to 1638 um from the south edge of the die. The pad map places the west and east data pads across those heights, with each clock pad in the middle of its data group and the IO supply pairs spread among the signals.
 
@@ -362,22 +369,68 @@ The west inputs carry an input delay of 4.5 ns max and 1.0 ns min against ``west
 Verification
 ------------
 
-The self-checking top-level testbench is written from this specification and the interface note, independently of the RTL. It checks every decision and, after each walk, the route tables and hash ways read over SPI, against a reference model of the lookup, the walk and the sweep. Neighbour models stand in for the link layer and the connection manager, with a topology of expanders and drives on both wide ports. The bench has at most twelve runs.
+The self-checking top-level testbench is written from this specification and the interface note, independently of the RTL. It checks every decision and, after each walk, the route tables and hash ways read over SPI, against a reference model of the lookup, the walk and the sweep. Neighbour models stand in for the link layer and the connection manager, with a topology of expanders and drives on both wide ports. The bench has twelve runs, and all of them pass on the RTL of commit d61dc8a.
 
-- The sustained run offers one OPEN every five link cycles, with SPI reads and inserts running, and prints ``FIGURE lookup_link_cycles`` (target 5.0) and ``FIGURE latency_core_cycles`` (target 13). Its activity gives the power for the IR analysis.
-- Other runs cover discovery, topology changes, SMP errors and timeouts, resets (each alone and together, at minimum length, in mid-traffic, from random states and in each cycle of a transfer between clocks, with an access in the first cycle after release), SPI and BIST.
-- ``make model`` runs the two Murphi models with rumur outside CI. A model that runs past five minutes is cut down, and what it leaves out is written here. Each counterexample becomes a bench case.
+============= ===================================================================================
+Run           Main cases
+============= ===================================================================================
+workload      one OPEN every five link cycles with SPI reads and two walks beside them
+discovery     second-level expander, drives moved, replaced and removed, phy events as walk starts
+broadcast     BROADCASTs during a walk, core reset between walks
+resets        each reset alone and all together in mid-traffic, at offsets across an OPEN (seeds 4 and 5)
+registers     reset values, access types, interrupt causes, table reads during inserts, BIST
+hash          about 485 addresses and one full set of four ways with a refused fifth
+smp           short, long, error, late and stale responses, timeouts, failed function results
+lookups       header corners, own address, subtractive phy, NAA nibble, 64-bit compare, malformed messages
+stress        one-beat messages back to back over a sweep, inserts under full-rate lookups and SPI reads
+exchange      the SMP walk model's counterexamples: late answer, two quick restarts, drive moved in a walk
+fill          OPENs at full rate across the zero fill after chip and core resets
+============= ===================================================================================
+
+- The workload run prints ``FIGURE lookup_link_cycles`` (target 5.0) and ``FIGURE latency_core_cycles`` (target 13). Its activity gives the power for the IR analysis.
+- ``make model`` runs the two Murphi models with rumur outside CI, and six counterexample runs. Each of those turns one design choice off and passes only when rumur finds an error, which shows that the choice is needed. Every counterexample is also a bench case, except that the bench does not step a lookup through each offset from an insert's read (Cardamom-ERT design review, case R14).
 - Sign-off is the installed ``signoff`` command on the single level ``cardamom``, configured in ``signoff/`` with the specification's limits. CI runs the lock, design and bench groups and the early check. Our own scripts cover the scan shift simulation through all four chains, a four-state reset simulation, pad-to-pad latency, utilization, core clock insertion delay, the east and west skews and current density.
 
-============================== ========================= ==========================
+Models
+~~~~~~
+
+Both models report no error. The SMP walk reaches 7,161,306 states in under 4 minutes, the hash pipeline 61,746 states in under a second.
+
+============================================ ======================================================= ========
+Counterexample run                           Design choice turned off                                Case
+============================================ ======================================================= ========
+smp_walk QUARANTINE_AFTER_TIMEOUT            quarantine of a timed-out slot                          C3
+smp_walk RESTART_QUARANTINE_FROM_REQUEST     quarantine to twice ``SMP_TIMEOUT`` from the request    M1
+smp_walk INSERT_WHEN_FOUND                   insert of a device whose route entry is found           M2
+smp_walk RESEND_FAILED_RESULT                failed function result counted as no answer             M3
+hash_pipeline PENDING_HOLD                   pending record kept through the cycle after the write   R14
+hash_pipeline FILL_GATE_AT_READ              fill gate sampled with the read in S1                   M4
+============================================ ======================================================= ========
+
+The case column refers to Cardamom-ERT design review. The SMP walk model has 2 slots, two wide ports with one expander each and one phy per expander, two drives, a timer step of one ``SMP_TIMEOUT``, one resend, two topology changes, one extra BROADCAST and at most one failed function result. It was cut to this size because two phys on the first expander and two resends ran past 10 minutes. It leaves out:
+
+- the route-index shift of design review case R5, second-level expanders, the expander list and the own-address filter,
+- the second resend, timers finer than ``SMP_TIMEOUT``, and responses longer than 2 chunks,
+- the east queue between a request's acceptance and its last beat,
+- a core reset, phy events and ``CONTROL.walk_start`` as walk starts (a core reset is taken to act as a restart),
+- lookups during the walk, a full route table, hash refusal and multi-cycle table passes,
+- liveness, because rumur's liveness check did not finish in the time limit. Only deadlock is checked, and every environment budget is finite.
+
+The hash pipeline model has 2 ways, 2 sets, 2 addresses and 2 ports, so an insert is never refused. It leaves out SPI table reads, the direct compare and the merge, and it fills only the last two sets.
+
+Figures
+~~~~~~~
+
+============================== ========================= ===============================================
 Figure                         Target                    Measured (run)
-============================== ========================= ==========================
-Lookup rate                    5.0 link cycles           not yet run
-Latency, RTL                   13 core cycles            not yet run (est. 11.18)
+============================== ========================= ===============================================
+Lookup rate                    5.0 link cycles           5.000 (workload run)
+Latency, RTL                   13 core cycles            11.17 (workload run)
 Latency, pad to pad            13 core cycles            not yet run (est. 12.03)
-Utilization                    54%                       not yet run
+Utilization                    54%                       43.1% after placement, before the tree (r01)
+Worst setup slack              0 ns                      -6.0 ns, ideal clocks, after placement (r01)
 Core clock insertion delay     3.5 ns                    not yet run
 Static IR drop                 3% per rail               not yet run
-============================== ========================= ==========================
+============================== ========================= ===============================================
 
-The models, the bench and the flow have not been run yet.
+The bench figures are from the RTL of commit d61dc8a. The flow has reached placement (run r01). Not yet run: clock tree, routing, sign-off timing, IR drop, DRC and LVS, gate-level bench runs, the scan shift and four-state reset simulations, and the pad-to-pad latency script.
