@@ -12,7 +12,9 @@ ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME
 SRAM_CELLS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 SRAM_VIEWS := $(foreach cell,$(SRAM_CELLS),$(foreach corner,slow_1p08V_125C fast_1p32V_m55C,$(WORK_HOME)/views/$(cell)_$(corner).lib))
 
-.PHONY: all synth floorplan place cts route final signoff ci model picture clean-flow check-floorplan check-floorplan-fault
+TEST_OUT ?= build/ci
+
+.PHONY: test all synth floorplan place cts route final signoff ci model picture clean-flow check-floorplan check-floorplan-fault
 
 all: final
 
@@ -69,6 +71,13 @@ check-floorplan-fault:
 	CHECK_ODB=$(CHECK_ODB) FAULT_ODB=$(WORK_HOME)/checks/fault.odb openroad -exit -no_init flow/floorplan_fault.tcl
 	! CHECK_ODB=$(WORK_HOME)/checks/fault.odb $(FLOORPLAN_CHECK) > $(WORK_HOME)/checks/fault.log 2>&1
 	grep -q "^FAIL  macro_orientation" $(WORK_HOME)/checks/fault.log
+
+# The landing test: lock, design, bench and mutants, then the flow through global placement with
+# its checks, the early sign-off and the floorplan targets
+test:
+	signoff run signoff/cardamom.toml --only lock,design,bench,mutants -j $(THREADS) --out $(TEST_OUT)/function
+	$(MAKE) ci THREADS=$(THREADS)
+	$(MAKE) check-floorplan check-floorplan-fault CHECK_ODB=$(RESULTS)/3_3_place_gp.odb THREADS=$(THREADS)
 
 signoff: final
 	signoff run signoff/cardamom.toml
