@@ -112,9 +112,10 @@ Lookup pipeline
 ===== ========== ================================================================================
 Stage Core cycle Work
 ===== ========== ================================================================================
-S0    c          FIFO read, type decode, lookup address and tag registered
-S1    c+1        one 9-bit index per way to the four SRAM address pins; all 64 address bits
-                 compared with the 24 attached addresses and ``OWN_ADDR``
+S0    c          type decode of the FIFO head register; lookup address, tag and the four way
+                 indexes registered
+S1    c+1        way indexes to the four SRAM address pins; all 64 address bits compared with
+                 the 24 attached addresses and ``OWN_ADDR``
 S2    c+2        SRAM read data captured beside each macro; direct match vector registered
 S3    c+3        tag compare per way (60 bits, valid, NAA nibble 5); forwarding select;
                  lowest attached matching phy encoded
@@ -125,7 +126,7 @@ E     c+5, c+6   decision taken by the east output register on ``dec_clk_q``
 
 Each way has its own index, a different XOR fold of the 60 address bits (the fold is given in Cardamom-ERT interface, section Hash table). With one shared 9-bit index, 512 distinct addresses leave at least one full set in about 85% of tables. With a fold per way this falls to about 0.1% (estimate). An insert that still finds no free way is refused and counted.
 
-An SRAM read takes 6.4 ns at the slow corner, so the read data is registered beside the macro pins and compared in the next cycle. S1 carries the index folds, the address mux and about 650 um of wire to the macros, about 2 ns of the period (estimate). The hash bank accepts a lookup in any cycle in which the previous lookup started at least two cycles earlier, and a lookup always wins the macro port. Maintenance accesses (insert, delete, fill and SPI table reads) take the cycles that lookups leave, which is at least every other cycle. OPENs arrive at least 5 link cycles apart, which is still more than 4 core cycles after synchronizer jitter, so the two-cycle rule does not hold a lookup back.
+The FIFO head register samples the entry at the next read pointer in every cycle, so the edge that shows an entry to the core also registers it, and S0 starts from registers. An SRAM read takes 6.4 ns at the slow corner, so the read data is registered beside the macro pins and compared in the next cycle. S0 computes the index folds. S1 carries a two-input mux with a registered select and about 650 um of wire to the macros, because the FIFO head shows a lookup one cycle before its S1 and every other access to the port is chosen and registered a cycle ahead. The hash bank accepts a lookup in any cycle in which the previous lookup started at least two cycles earlier, and a lookup always wins the macro port. Maintenance accesses (insert, delete, fill and SPI table reads) take the cycles that lookups leave, which is at least every other cycle. OPENs arrive at least 5 link cycles apart, which is still more than 4 core cycles after synchronizer jitter, so the two-cycle rule does not hold a lookup back.
 
 ``dispatch`` takes one message from the FIFO in each core cycle and does not hold the FIFO head. The west bus has no flow control, and this keeps the FIFO from overflowing under back-to-back one-beat messages.
 
@@ -165,7 +166,7 @@ A hash entry holds 60 address bits, a 3-bit wide port and a valid bit. A route e
 - An insert of an address that a way already holds at its index rewrites that way's port and never takes a second way. Otherwise it takes the lowest-numbered invalid way, or is refused, counted in ``REFUSED_COUNT`` and raised as cause ``refused``.
 - A delete carries the port and clears only a way whose address and port both match.
 - A lookup whose S1 falls after an operation's read, and before that operation's write is visible to the lookup's compare, matches each way's index against the pending operation and takes the pending entry in place of the way it replaces. A lookup therefore sees every operation whose read came before its own read.
-- An operation reads in a cycle r that no lookup takes, sets its pending record at r+2 and writes in the first free cycle from r+3, which is r+3 or r+4 because a lookup always wins the port. The record forwards in every S3 from r+3 through the cycle after the write. The hash pipeline model shows that a record dropped one cycle earlier lets a lookup with S1 at r+2 miss the insert.
+- An operation reads in a cycle r that no lookup takes, sets its pending record at r+2 and writes in the first free cycle from r+4, which is r+4 or r+5 because its access is chosen a cycle ahead and a lookup always wins the port. The record forwards in every S3 from r+3 through the cycle after the write. The hash pipeline model shows that a record dropped one cycle earlier lets a lookup with S1 at r+2 miss the insert.
 - An operation completes some cycles before the pins can show it. The interface guarantees its effect for every OPEN whose last beat arrives 12 core cycles or more after ``STATUS.hash_busy`` falls.
 - After a chip reset, a core reset and a BIST run, all nine macros are zero-filled in parallel through their BIST ports. The fill writes one word a cycle, 512 words in a 512x64 macro, and takes about 520 core cycles. Until ``STATUS.fill_done`` rises the hash bank gives no table hit, and its rise starts a walk.
 - The fill gate is sampled with the lookup's read in S1 and travels with it to the compare, and it is closed while the fill or BIST holds the macros. Sampled at the compare, it lets a lookup that read a set just before the fill wrote it hit on power-up contents (Cardamom-ERT design review, cases M4 and B3).

@@ -12,7 +12,7 @@ module attach_table (
   input  logic [63:0]  phy_event_addr,
 
   input  logic         lookup_valid,
-  input  logic [63:0]  lookup_addr,
+  input  logic [63:0]  lookup_next_addr,
   input  logic [63:0]  own_addr,
 
   output logic         own_hit,
@@ -99,15 +99,22 @@ module attach_table (
   assign attach_rd_addr = (attach_rd_phy < 5'd24) ? address[attach_rd_phy] : 64'd0;
 
   // S1 COMPARE
+  // The table keeps its own copy of the lookup address, taken from the FIFO head in S0, so the
+  // 24 comparators load a local register and not the dispatch payload register.
 
+  logic [63:0] compare_addr;
   logic [23:0] match_s1;
   logic        own_s1;
 
-  for (genvar k = 0; k < 24; k++) begin : gen_compare
-    assign match_s1[k] = phy_attached[k] && address[k] == lookup_addr;
+  always_ff @(posedge clk) begin
+    compare_addr <= lookup_next_addr;
   end
 
-  assign own_s1 = own_addr == lookup_addr;
+  for (genvar k = 0; k < 24; k++) begin : gen_compare
+    assign match_s1[k] = phy_attached[k] && address[k] == compare_addr;
+  end
+
+  assign own_s1 = own_addr == compare_addr;
 
   // S2 AND S3 REGISTERS
 

@@ -72,12 +72,10 @@ module clock_reset (
     end
   end
 
-  always_ff @(negedge clk or negedge chip_rst_n) begin
-    if (!chip_rst_n) begin
-      follower <= 1'b0;
-    end else begin
-      follower <= divider;
-    end
+  // The follower has no reset. It copies the divider, which is held at zero in reset, at every
+  // falling edge, while a reset released on the rising edge would leave it half a period of recovery.
+  always_ff @(negedge clk) begin
+    follower <= divider;
   end
 
   // The generated clocks dec_clk and dec_clk_q are defined on these buffers

@@ -57,7 +57,7 @@ module discovery #(
   output logic         rs_port,
   output logic [8:0]   rs_addr,
   output logic [63:0]  rs_wdata,
-  input  logic         rs_stall,
+  input  logic         rs_stall_next,
   input  logic [63:0]  rs_rdata,
 
   // expander list
@@ -65,7 +65,7 @@ module discovery #(
   output logic [1:0]   el_op,
   output logic [7:0]   el_index,
   output logic [63:0]  el_wdata,
-  input  logic         el_stall,
+  input  logic         el_stall_next,
   input  logic [63:0]  el_rdata,
 
   // status and events
@@ -136,6 +136,7 @@ module discovery #(
     TABLE_FETCH0,
     TABLE_FETCH1,
     TABLE_FETCH3,
+    TABLE_ADDRESS,
     TABLE_EVAL,
     TABLE_LIST_SCAN,
     TABLE_ROUTE_SCAN,
@@ -210,9 +211,60 @@ module discovery #(
   logic                        general_failed;
   logic                        walk_failed;
 
+  // SLOT TIMERS
+  // The expiry flag is registered. It is computed from the timer value that the edge loads, with
+  // the timeout and the timeout less one copied locally, so the 20-bit compares start from registers.
+  // The copies reset to the largest value, so no slot expires in the first cycles after a reset.
+  logic [19:0]          timeout;
+  logic [19:0]          timeout_less;
+  logic                 timeout_zero;
+  logic [SMP_SLOTS-1:0] timer_zero;
+  logic [SMP_SLOTS-1:0] timer_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timeout      <= '1;
+      timeout_less <= '1;
+      timeout_zero <= 1'b0;
+    end else begin
+      timeout      <= smp_timeout;
+      timeout_less <= smp_timeout - 20'd1;
+      timeout_zero <= smp_timeout == 20'd0;
+    end
+  end
+
   always_comb begin
     for (int s = 0; s < SMP_SLOTS; s++) begin
-      slot_expired[s] = (slot_timer[s] >= smp_timeout);
+      timer_count[s] = slot_state[s] == SLOT_BUSY || slot_state[s] == SLOT_QUAR;
+      timer_zero[s]  = (slot_state[s] == SLOT_FREE && send_accept && send_slot == 3'(s))
+                       || (slot_state[s] == SLOT_BUSY && !restart && !(rsp_accept[s] && smp_rsp_final)
+                           && slot_expired[s])
+                       || (slot_state[s] == SLOT_QUAR && !rsp_release[s] && slot_expired[s]
+                           && slot_restarted[s]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_timer   <= '0;
+      slot_expired <= '0;
+    end else begin
+      for (int s = 0; s < SMP_SLOTS; s++) begin
+        if (timer_zero[s]) begin
+          slot_timer[s]   <= '0;
+          slot_expired[s] <= timeout_zero;
+        end else if (timer_count[s]) begin
+          slot_timer[s]   <= slot_timer[s] + 20'd1;
+          slot_expired[s] <= timeout_zero || slot_timer[s] >= timeout_less;
+        end else begin
+          slot_expired[s] <= slot_timer[s] >= timeout;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < SMP_SLOTS; s++) begin
       rsp_hit[s]      = smp_rsp_valid && (smp_rsp_slot == 3'(s)) && (smp_rsp_walk == slot_walk[s]);
       rsp_accept[s]   = rsp_hit[s] && (slot_state[s] == SLOT_BUSY);
       rsp_release[s]  = rsp_hit[s] && (slot_state[s] == SLOT_QUAR) && smp_rsp_final;
@@ -251,7 +303,6 @@ module discovery #(
       slot_state     <= {SMP_SLOTS{SLOT_QUAR}};
       slot_walk      <= '0;
       slot_restarted <= '1;
-      slot_timer     <= '0;
       slot_request   <= '0;
       resend_pending <= '0;
       general_failed <= 1'b0;
@@ -263,16 +314,11 @@ module discovery #(
       end
 
       for (int s = 0; s < SMP_SLOTS; s++) begin
-        if (slot_state[s] == SLOT_BUSY || slot_state[s] == SLOT_QUAR) begin
-          slot_timer[s] <= slot_timer[s] + 20'd1;
-        end
-
         case (slot_state[s])
           SLOT_FREE: begin
             if (send_accept && send_slot == 3'(s)) begin
               slot_state[s]     <= SLOT_BUSY;
               slot_walk[s]      <= walk_bit;
-              slot_timer[s]     <= '0;
               slot_request[s]   <= send_request;
             end
           end
@@ -286,7 +332,6 @@ module discovery #(
             end else if (slot_expired[s]) begin
               slot_state[s]     <= SLOT_QUAR;
               slot_restarted[s] <= 1'b0;
-              slot_timer[s]     <= '0;
             end
           end
 
@@ -304,7 +349,6 @@ module discovery #(
               // A slot quarantined at a restart waits twice the timeout from its request.
               if (slot_restarted[s]) begin
                 slot_restarted[s] <= 1'b0;
-                slot_timer[s]     <= '0;
               end else begin
                 slot_state[s] <= SLOT_FREE;
               end
@@ -337,17 +381,18 @@ module discovery #(
   end
 
   // LIST PORT RESULTS
-  // A read accepted at edge t is on el_rdata in the cycle after t+2 and in
-  // list_word one cycle later; list_pipe follows it and tags its requester.
-  logic [3:0]  list_pipe;
-  logic [3:0]  list_pipe_issue;
+  // A read accepted at edge t is on el_rdata in the cycle after t+2, in
+  // list_word one cycle later and in the scan compare registers one more;
+  // list_pipe follows it and tags its requester.
+  logic [4:0]  list_pipe;
+  logic [4:0]  list_pipe_issue;
   logic [63:0] list_word;
   logic        list_grant;
   logic        table_list_grant;
   logic        list_grant_issue;
   logic        list_read;
 
-  logic [3:0]  route_pipe;
+  logic [4:0]  route_pipe;
   logic [63:0] route_word;
   logic        route_grant;
 
@@ -357,9 +402,9 @@ module discovery #(
       list_pipe_issue <= '0;
       route_pipe      <= '0;
     end else begin
-      list_pipe       <= {list_pipe[2:0], list_grant && list_read};
-      list_pipe_issue <= {list_pipe_issue[2:0], list_grant_issue};
-      route_pipe      <= {route_pipe[2:0], route_grant && rs_op == RS_READ};
+      list_pipe       <= {list_pipe[3:0], list_grant && list_read};
+      list_pipe_issue <= {list_pipe_issue[3:0], list_grant_issue};
+      route_pipe      <= {route_pipe[3:0], route_grant && rs_op == RS_READ};
     end
   end
 
@@ -381,6 +426,17 @@ module discovery #(
   assign list_naa    = list_word[BIT_SEED] ? seed_naa[list_word[BIT_PORT]] : 4'h5;
   assign list_match  = list_word[BIT_VALID] && list_word[59:0] == candidate_addr && list_naa == candidate_naa;
   assign route_match = route_word[BIT_VALID] && route_word[59:0] == candidate_addr;
+
+  // SCAN COMPARE REGISTERS
+  logic list_match_q;
+  logic route_match_q;
+  logic route_free_q;
+
+  always_ff @(posedge clk) begin
+    list_match_q  <= list_match;
+    route_match_q <= route_match;
+    route_free_q  <= !route_word[BIT_VALID];
+  end
 
   // REQUEST ISSUE
   logic [8:0]  cursor;
@@ -589,6 +645,8 @@ module discovery #(
   logic [2:0]  rsp_type;
   logic [3:0]  rsp_rate;
   logic        candidate_expander;
+  logic        candidate_own;
+  logic        rsp_attached;
   logic [8:0]  scan_index;
   logic [8:0]  scan_result;
   logic        scan_stop;
@@ -636,9 +694,9 @@ module discovery #(
                         ? !(|(list_pipe & ~list_pipe_issue))
                         : !(|route_pipe);
   assign scan_result_valid = (table_state == TABLE_LIST_SCAN)
-                             ? (list_pipe[3] && !list_pipe_issue[3])
-                             : route_pipe[3];
-  assign scan_result_match = (table_state == TABLE_LIST_SCAN) ? list_match : route_match;
+                             ? (list_pipe[4] && !list_pipe_issue[4])
+                             : route_pipe[4];
+  assign scan_result_match = (table_state == TABLE_LIST_SCAN) ? list_match_q : route_match_q;
 
   // TABLE ENGINE
   logic done_any;
@@ -674,6 +732,8 @@ module discovery #(
       candidate_addr      <= '0;
       candidate_naa       <= '0;
       candidate_expander  <= 1'b0;
+      candidate_own       <= 1'b0;
+      rsp_attached        <= 1'b0;
       scan_index          <= '0;
       scan_result         <= '0;
       scan_stop           <= 1'b0;
@@ -773,24 +833,31 @@ module discovery #(
           rsp_phys    <= buf_rd_data[55:48];
           rsp_type    <= buf_rd_data[30:28];
           rsp_rate    <= buf_rd_data[19:16];
-          table_state <= stop_request ? TABLE_IDLE : TABLE_EVAL;
+          table_state <= stop_request ? TABLE_IDLE : TABLE_ADDRESS;
         end
 
-        TABLE_EVAL: begin
+        // attached address, bytes 24 to 31, and its checks against the other fields
+        TABLE_ADDRESS: begin
           candidate_addr     <= buf_rd_data[59:0];
           candidate_naa      <= buf_rd_data[63:60];
           candidate_expander <= rsp_type[1];
-          scan_index         <= '0;
-          scan_stop          <= 1'b0;
-          scan_hit           <= 1'b0;
+          candidate_own      <= buf_rd_data == own_addr;
+          rsp_attached       <= !rsp_error && !rsp_vacant && rsp_rate >= 4'd8 && rsp_type != 3'd0
+                                && rsp_type <= 3'd3;
+          table_state        <= stop_request ? TABLE_IDLE : TABLE_EVAL;
+        end
+
+        TABLE_EVAL: begin
+          scan_index <= '0;
+          scan_stop  <= 1'b0;
+          scan_hit   <= 1'b0;
           if (stop_request) begin
             table_state <= TABLE_IDLE;
           end else if (!table_discover) begin
             general_answer <= !rsp_error;
             general_phys   <= rsp_phys;
             table_state    <= TABLE_FINISH;
-          end else if (!rsp_error && !rsp_vacant && rsp_rate >= 4'd8 && rsp_type != 3'd0 && rsp_type <= 3'd3
-                       && buf_rd_data != own_addr && buf_rd_data[63:60] == 4'h5) begin
+          end else if (rsp_attached && !candidate_own && candidate_naa == 4'h5) begin
             table_state <= TABLE_LIST_SCAN;
           end else begin
             table_state <= TABLE_FINISH;
@@ -835,7 +902,7 @@ module discovery #(
               scan_stop <= 1'b1;
               scan_hit  <= 1'b1;
               hit_index <= scan_result[7:0];
-            end else if (!route_word[BIT_VALID] && !free_seen) begin
+            end else if (route_free_q && !free_seen) begin
               free_seen  <= 1'b1;
               free_index <= scan_result[7:0];
             end
@@ -1032,6 +1099,20 @@ module discovery #(
       end
       default: ;
     endcase
+  end
+
+  // Each table unit raises its stall a cycle ahead, so the grant logic starts from a local register
+  logic rs_stall;
+  logic el_stall;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rs_stall <= 1'b0;
+      el_stall <= 1'b0;
+    end else begin
+      rs_stall <= rs_stall_next;
+      el_stall <= el_stall_next;
+    end
   end
 
   assign route_grant = rs_req && !rs_stall;

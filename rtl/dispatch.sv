@@ -8,6 +8,8 @@ module dispatch (
   input  logic [82:0] rd_data,
   output logic        rd_pop,
 
+  output logic        lookup_next_valid,
+  output logic [63:0] lookup_next_addr,
   output logic        lookup_valid,
   output logic [63:0] lookup_addr,
   output logic [7:0]  lookup_tag,
@@ -70,6 +72,10 @@ module dispatch (
     payload <= head_payload;
   end
 
+  // S0 LOOKUP, for the hash bank's index registers and port choice
+  assign lookup_next_valid = rd_valid && head_ok && head_type == 2'd0;
+  assign lookup_next_addr  = rd_data[63:0];
+
   // TYPE STROBES
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -80,7 +86,7 @@ module dispatch (
       smp_rsp_valid   <= 1'b0;
       malformed_event <= 1'b0;
     end else begin
-      lookup_valid    <= rd_valid && head_ok && head_type == 2'd0;
+      lookup_valid    <= lookup_next_valid;
       phy_event_valid <= rd_valid && head_ok && head_type == 2'd1;
       bcast_valid     <= rd_valid && head_ok && head_type == 2'd2;
       smp_rsp_valid   <= rd_valid && head_ok && head_type == 2'd3;

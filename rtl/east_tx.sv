@@ -10,6 +10,8 @@ module east_tx (
 
   input  logic        decision_valid,
   input  logic [15:0] decision_beat,
+  input  logic        decision_valid_next,
+  input  logic [15:0] decision_beat_next,
 
   input  logic        smp_req_valid,
   output logic        smp_req_ready,
@@ -25,7 +27,7 @@ module east_tx (
 );
 
   // A dec_clk_q edge falls in the middle of every core cycle with dec_phase high. The output
-  // registers sample the selection below there, and the core state moves on at the end of it.
+  // registers sample the beat register there, and the core state moves on at the end of it.
   logic send_cycle;
 
   assign send_cycle = dec_phase;
@@ -44,12 +46,14 @@ module east_tx (
   logic [2:0]  request_beat;
   logic [79:0] request;
   logic        request_clk;
+  logic        request_load;
 
   assign smp_req_ready = !request_held;
+  assign request_load  = smp_req_valid && !request_held;
 
   clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (smp_req_valid && !request_held),
+    .enable      (request_load),
     .test_enable (scan_en),
     .gated_clk   (request_clk)
   );
@@ -58,48 +62,104 @@ module east_tx (
     request <= {smp_req_header, smp_req_addr};
   end
 
-  // BEAT SELECTION: open request, queued decision, fresh decision, new request
+  // QUEUE CONTROL
 
-  logic        send_request_beat;
-  logic        send_queued;
-  logic        send_fresh;
-  logic        send_request_start;
-  logic        next_valid;
-  logic        next_last;
-  logic [15:0] next_data;
+  logic send_request_beat;
+  logic send_queued;
+  logic send_fresh;
+  logic send_request_start;
+  logic push;
+  logic pop;
 
   assign send_request_beat  = request_active;
   assign send_queued        = !request_active && queue_count != 3'd0;
   assign send_fresh         = !request_active && queue_count == 3'd0 && decision_valid;
   assign send_request_start = !request_active && queue_count == 3'd0 && !decision_valid && request_held;
 
+  assign push = decision_valid && !(send_cycle && send_fresh);
+  assign pop  = send_cycle && send_queued;
+
+  // STATE AFTER THIS EDGE
+
+  logic [1:0]  head_next;
+  logic [2:0]  count_next;
+  logic [15:0] head_entry_next;
+  logic        held_next;
+  logic        active_next;
+  logic [2:0]  beat_next;
+  logic [15:0] request_header_next;
+
+  assign head_next       = queue_head + {1'b0, pop};
+  assign count_next      = queue_count + {2'd0, push} - {2'd0, pop};
+  assign head_entry_next = (push && queue_tail == head_next) ? decision_beat : queue[head_next];
+
+  always_comb begin
+    held_next = request_held;
+    if (request_load) begin
+      held_next = 1'b1;
+    end else if (send_cycle && send_request_beat && request_beat == 3'd4) begin
+      held_next = 1'b0;
+    end
+
+    active_next = request_active;
+    beat_next   = request_beat;
+    if (send_cycle && send_request_start) begin
+      active_next = 1'b1;
+      beat_next   = 3'd1;
+    end else if (send_cycle && send_request_beat) begin
+      active_next = request_beat != 3'd4;
+      beat_next   = request_beat + 3'd1;
+    end
+  end
+
+  // A request loaded at this edge is not in the request register yet
+  assign request_header_next = request_load ? smp_req_header : request[79:64];
+
+  // BEAT SELECTION: open request, queued decision, fresh decision, new request
+
+  logic        next_valid;
+  logic        next_last;
+  logic [15:0] next_data;
+
   always_comb begin
     next_valid = 1'b1;
     next_last  = 1'b1;
     next_data  = 16'd0;
-    if (send_request_beat) begin
-      next_last = request_beat == 3'd4;
-      next_data = request[79 - 16 * request_beat -: 16];
-    end else if (send_queued) begin
-      next_data = queue[queue_head];
-    end else if (send_fresh) begin
-      next_data = decision_beat;
-    end else if (send_request_start) begin
+    if (active_next) begin
+      next_last = beat_next == 3'd4;
+      next_data = request[79 - 16 * beat_next -: 16];
+    end else if (count_next != 3'd0) begin
+      next_data = head_entry_next;
+    end else if (decision_valid_next) begin
+      next_data = decision_beat_next;
+    end else if (held_next) begin
       next_last = 1'b0;
-      next_data = request[79:64];
+      next_data = request_header_next;
     end else begin
       next_valid = 1'b0;
       next_last  = 1'b0;
     end
   end
 
+  // The beat register holds exactly what the output registers would have sampled from the state
+  // after this edge, so they take it half a cycle later with no logic in between.
+  logic        beat_valid;
+  logic        beat_last;
+  logic [15:0] beat_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+      beat_last  <= 1'b0;
+      beat_data  <= 16'd0;
+    end else begin
+      beat_valid <= next_valid;
+      beat_last  <= next_last;
+      beat_data  <= next_data;
+    end
+  end
+
   // CORE STATE
-
-  logic push;
-  logic pop;
-
-  assign push = decision_valid && !(send_cycle && send_fresh);
-  assign pop  = send_cycle && send_queued;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -110,10 +170,8 @@ module east_tx (
       if (push) begin
         queue_tail <= queue_tail + 2'd1;
       end
-      if (pop) begin
-        queue_head <= queue_head + 2'd1;
-      end
-      queue_count <= queue_count + {2'd0, push} - {2'd0, pop};
+      queue_head  <= head_next;
+      queue_count <= count_next;
     end
   end
 
@@ -129,18 +187,9 @@ module east_tx (
       request_active <= 1'b0;
       request_beat   <= 3'd0;
     end else begin
-      if (smp_req_valid && !request_held) begin
-        request_held <= 1'b1;
-      end else if (send_cycle && send_request_beat && request_beat == 3'd4) begin
-        request_held <= 1'b0;
-      end
-      if (send_cycle && send_request_start) begin
-        request_active <= 1'b1;
-        request_beat   <= 3'd1;
-      end else if (send_cycle && send_request_beat) begin
-        request_active <= request_beat != 3'd4;
-        request_beat   <= request_beat + 3'd1;
-      end
+      request_held   <= held_next;
+      request_active <= active_next;
+      request_beat   <= beat_next;
     end
   end
 
@@ -155,9 +204,9 @@ module east_tx (
       east_last  <= 1'b0;
       east_data  <= 16'd0;
     end else begin
-      east_valid <= next_valid;
-      east_last  <= next_last;
-      east_data  <= next_data;
+      east_valid <= beat_valid;
+      east_last  <= beat_last;
+      east_data  <= beat_data;
     end
   end
 

@@ -111,6 +111,8 @@ module ert_core #(
 
   // DISPATCH, S0
 
+  logic        lookup_next_valid;
+  logic [63:0] lookup_next_addr;
   logic        lookup_valid;
   logic [63:0] lookup_addr;
   logic [7:0]  lookup_tag;
@@ -138,6 +140,8 @@ module ert_core #(
     .rd_valid          (rd_valid),
     .rd_data           (rd_data),
     .rd_pop            (rd_pop),
+    .lookup_next_valid (lookup_next_valid),
+    .lookup_next_addr  (lookup_next_addr),
     .lookup_valid      (lookup_valid),
     .lookup_addr       (lookup_addr),
     .lookup_tag        (lookup_tag),
@@ -184,7 +188,7 @@ module ert_core #(
     .phy_event_type    (phy_event_type),
     .phy_event_addr    (phy_event_addr),
     .lookup_valid      (lookup_valid),
-    .lookup_addr       (lookup_addr),
+    .lookup_next_addr  (lookup_next_addr),
     .own_addr          (own_addr),
     .own_hit           (own_hit),
     .direct_hit        (direct_hit),
@@ -225,9 +229,9 @@ module ert_core #(
   logic        bist_wen;
   logic        bist_ren;
   logic [8:0]  bist_addr;
-  logic [63:0] bist_din;
+  logic        bist_data;
   logic        bist_check;
-  logic [63:0] bist_expect;
+  logic        bist_expect;
   logic        hash_bist_fail;
   logic        route_bist_fail;
   logic        list_bist_fail;
@@ -235,35 +239,36 @@ module ert_core #(
   logic        bist_fail;
 
   hash_bank u_hash_bank (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .chip_rst_n     (chip_rst_n),
-    .fill_done      (fill_done),
-    .lookup_valid   (lookup_valid),
-    .lookup_addr    (lookup_addr),
-    .table_hit      (table_hit),
-    .table_port     (table_port),
-    .maint_valid    (maint_valid),
-    .maint_delete   (maint_delete),
-    .maint_addr     (maint_addr),
-    .maint_port     (maint_port),
-    .maint_done     (maint_done),
-    .maint_refused  (maint_refused),
-    .hash_busy      (hash_busy),
-    .table_rd_valid (table_rd_valid),
-    .table_rd_sel   (table_rd_sel),
-    .table_rd_index (table_rd_index),
-    .hash_rd_done   (hash_rd_done),
-    .hash_rd_data   (hash_rd_data),
-    .bist_en        (bist_en),
-    .bist_men       (bist_men),
-    .bist_wen       (bist_wen),
-    .bist_ren       (bist_ren),
-    .bist_addr      (bist_addr),
-    .bist_din       (bist_din),
-    .bist_check     (bist_check),
-    .bist_expect    (bist_expect),
-    .hash_bist_fail (hash_bist_fail)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .chip_rst_n        (chip_rst_n),
+    .fill_done         (fill_done),
+    .lookup_next_valid (lookup_next_valid),
+    .lookup_next_addr  (lookup_next_addr),
+    .lookup_addr       (lookup_addr),
+    .table_hit         (table_hit),
+    .table_port        (table_port),
+    .maint_valid       (maint_valid),
+    .maint_delete      (maint_delete),
+    .maint_addr        (maint_addr),
+    .maint_port        (maint_port),
+    .maint_done        (maint_done),
+    .maint_refused     (maint_refused),
+    .hash_busy         (hash_busy),
+    .table_rd_valid    (table_rd_valid),
+    .table_rd_sel      (table_rd_sel),
+    .table_rd_index    (table_rd_index),
+    .hash_rd_done      (hash_rd_done),
+    .hash_rd_data      (hash_rd_data),
+    .bist_en           (bist_en),
+    .bist_men          (bist_men),
+    .bist_wen          (bist_wen),
+    .bist_ren          (bist_ren),
+    .bist_addr         (bist_addr),
+    .bist_data         (bist_data),
+    .bist_check        (bist_check),
+    .bist_expect       (bist_expect),
+    .hash_bist_fail    (hash_bist_fail)
   );
 
   assign refused_event = maint_done & maint_refused;
@@ -274,24 +279,28 @@ module ert_core #(
   logic [4:0]  subtractive_phy;
   logic        decision_valid;
   logic [15:0] decision_beat;
+  logic        decision_valid_next;
+  logic [15:0] decision_beat_next;
   logic        lookup_event;
 
   lookup_merge u_lookup_merge (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .lookup_valid       (lookup_valid),
-    .lookup_tag         (lookup_tag),
-    .lookup_src         (lookup_src),
-    .own_hit            (own_hit),
-    .direct_hit         (direct_hit),
-    .direct_phy         (direct_phy),
-    .table_hit          (table_hit),
-    .table_port         (table_port),
-    .subtractive_enable (subtractive_enable),
-    .subtractive_phy    (subtractive_phy),
-    .decision_valid     (decision_valid),
-    .decision_beat      (decision_beat),
-    .lookup_event       (lookup_event)
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .lookup_valid        (lookup_valid),
+    .lookup_tag          (lookup_tag),
+    .lookup_src          (lookup_src),
+    .own_hit             (own_hit),
+    .direct_hit          (direct_hit),
+    .direct_phy          (direct_phy),
+    .table_hit           (table_hit),
+    .table_port          (table_port),
+    .subtractive_enable  (subtractive_enable),
+    .subtractive_phy     (subtractive_phy),
+    .decision_valid      (decision_valid),
+    .decision_beat       (decision_beat),
+    .decision_valid_next (decision_valid_next),
+    .decision_beat_next  (decision_beat_next),
+    .lookup_event        (lookup_event)
   );
 
   // EAST TRANSMIT
@@ -302,24 +311,26 @@ module ert_core #(
   logic [63:0] smp_req_addr;
 
   east_tx u_east_tx (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .dec_clk        (dec_clk),
-    .dec_clk_q      (dec_clk_q),
-    .dec_rst_n      (dec_rst_n),
-    .dec_phase      (dec_phase),
-    .decision_valid (decision_valid),
-    .decision_beat  (decision_beat),
-    .smp_req_valid  (smp_req_valid),
-    .smp_req_ready  (smp_req_ready),
-    .smp_req_header (smp_req_header),
-    .smp_req_addr   (smp_req_addr),
-    .east_boundary  (east_boundary),
-    .east_clk       (east_clk),
-    .east_data      (east_data),
-    .east_valid     (east_valid),
-    .east_last      (east_last)
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .scan_en             (scan_en),
+    .dec_clk             (dec_clk),
+    .dec_clk_q           (dec_clk_q),
+    .dec_rst_n           (dec_rst_n),
+    .dec_phase           (dec_phase),
+    .decision_valid      (decision_valid),
+    .decision_beat       (decision_beat),
+    .decision_valid_next (decision_valid_next),
+    .decision_beat_next  (decision_beat_next),
+    .smp_req_valid       (smp_req_valid),
+    .smp_req_ready       (smp_req_ready),
+    .smp_req_header      (smp_req_header),
+    .smp_req_addr        (smp_req_addr),
+    .east_boundary       (east_boundary),
+    .east_clk            (east_clk),
+    .east_data           (east_data),
+    .east_valid          (east_valid),
+    .east_last           (east_last)
   );
 
   // DISCOVERY
@@ -346,13 +357,13 @@ module ert_core #(
   logic        rs_port;
   logic [8:0]  rs_addr;
   logic [63:0] rs_wdata;
-  logic        rs_stall;
+  logic        rs_stall_next;
   logic [63:0] rs_rdata;
   logic        el_req;
   logic [1:0]  el_op;
   logic [7:0]  el_index;
   logic [63:0] el_wdata;
-  logic        el_stall;
+  logic        el_stall_next;
   logic [63:0] el_rdata;
 
   discovery #(
@@ -397,13 +408,13 @@ module ert_core #(
     .rs_port               (rs_port),
     .rs_addr               (rs_addr),
     .rs_wdata              (rs_wdata),
-    .rs_stall              (rs_stall),
+    .rs_stall_next         (rs_stall_next),
     .rs_rdata              (rs_rdata),
     .el_req                (el_req),
     .el_op                 (el_op),
     .el_index              (el_index),
     .el_wdata              (el_wdata),
-    .el_stall              (el_stall),
+    .el_stall_next         (el_stall_next),
     .el_rdata              (el_rdata),
     .walk_active           (walk_active),
     .sweep_active          (sweep_active),
@@ -437,7 +448,7 @@ module ert_core #(
     .el_op          (el_op),
     .el_index       (el_index),
     .el_wdata       (el_wdata),
-    .el_stall       (el_stall),
+    .el_stall_next  (el_stall_next),
     .el_rdata       (el_rdata),
     .table_rd_valid (table_rd_valid),
     .table_rd_sel   (table_rd_sel),
@@ -449,7 +460,7 @@ module ert_core #(
     .bist_wen       (bist_wen),
     .bist_ren       (bist_ren),
     .bist_addr      (bist_addr),
-    .bist_din       (bist_din),
+    .bist_data      (bist_data),
     .bist_check     (bist_check),
     .bist_expect    (bist_expect),
     .list_bist_fail (list_bist_fail)
@@ -463,7 +474,7 @@ module ert_core #(
     .rs_port         (rs_port),
     .rs_addr         (rs_addr),
     .rs_wdata        (rs_wdata),
-    .rs_stall        (rs_stall),
+    .rs_stall_next   (rs_stall_next),
     .rs_rdata        (rs_rdata),
     .table_rd_valid  (table_rd_valid),
     .table_rd_sel    (table_rd_sel),
@@ -475,7 +486,7 @@ module ert_core #(
     .bist_wen        (bist_wen),
     .bist_ren        (bist_ren),
     .bist_addr       (bist_addr),
-    .bist_din        (bist_din),
+    .bist_data       (bist_data),
     .bist_check      (bist_check),
     .bist_expect     (bist_expect),
     .route_bist_fail (route_bist_fail)
@@ -567,7 +578,7 @@ module ert_core #(
     .bist_wen        (bist_wen),
     .bist_ren        (bist_ren),
     .bist_addr       (bist_addr),
-    .bist_din        (bist_din),
+    .bist_data       (bist_data),
     .bist_check      (bist_check),
     .bist_expect     (bist_expect),
     .hash_bist_fail  (hash_bist_fail),

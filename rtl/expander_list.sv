@@ -8,7 +8,7 @@ module expander_list (
   input  logic [1:0]  el_op,
   input  logic [7:0]  el_index,
   input  logic [63:0] el_wdata,
-  output logic        el_stall,
+  output logic        el_stall_next,
   output logic [63:0] el_rdata,
 
   // SPI table read
@@ -26,9 +26,9 @@ module expander_list (
   input  logic        bist_wen,
   input  logic        bist_ren,
   input  logic [8:0]  bist_addr,
-  input  logic [63:0] bist_din,
+  input  logic        bist_data,
   input  logic        bist_check,
-  input  logic [63:0] bist_expect,
+  input  logic        bist_expect,
   output logic        list_bist_fail
 );
 
@@ -74,7 +74,7 @@ module expander_list (
     end
   end
 
-  assign el_stall = spi_go;
+  assign el_stall_next = spi_hit;
 
   // INPUT REGISTERS
   logic        ram_men;
@@ -128,7 +128,7 @@ module expander_list (
     .bist_wen  (bist_wen),
     .bist_ren  (bist_ren),
     .bist_addr (bist_addr[7:0]),
-    .bist_din  (bist_din)
+    .bist_din  ({64{bist_data}})
   );
 
   always_ff @(posedge clk) begin
@@ -147,7 +147,7 @@ module expander_list (
   always_ff @(posedge clk) begin
     bist_upper_d1  <= bist_addr[8];
     bist_upper_d2  <= bist_upper_d1;
-    list_bist_fail <= bist_check && !bist_upper_d2 && (captured != bist_expect);
+    list_bist_fail <= bist_check && !bist_upper_d2 && (captured != {64{bist_expect}});
   end
 
 endmodule

@@ -5,7 +5,10 @@ module hash_bank (
   input  logic        chip_rst_n,
   input  logic        fill_done,
 
-  input  logic        lookup_valid,
+  input  logic        lookup_next_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [63:0] lookup_next_addr,   // the NAA nibble is checked in S1
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [63:0] lookup_addr,
   output logic        table_hit,
   output logic [2:0]  table_port,
@@ -29,9 +32,9 @@ module hash_bank (
   input  logic        bist_wen,
   input  logic        bist_ren,
   input  logic [8:0]  bist_addr,
-  input  logic [63:0] bist_din,
+  input  logic        bist_data,
   input  logic        bist_check,
-  input  logic [63:0] bist_expect,
+  input  logic        bist_expect,
   output logic        hash_bist_fail
 );
 
@@ -49,14 +52,16 @@ module hash_bank (
 
   typedef enum logic [2:0] {
     MAINT_IDLE,
+    MAINT_READ,
     MAINT_CAPTURE,
     MAINT_DECIDE,
     MAINT_WRITE,
     MAINT_DONE
   } maint_state_t;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     READ_IDLE,
+    READ_ISSUED,
     READ_CAPTURE,
     READ_DONE,
     READ_RELEASE
@@ -71,21 +76,35 @@ module hash_bank (
   logic [63:0] pend_entry;
   logic        refused;
 
+  // S1 OWNER
+
+  logic lookup_s1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_s1 <= 1'b0;
+    end else begin
+      lookup_s1 <= lookup_next_valid;
+    end
+  end
+
   // PORT ARBITRATION: lookup, then a pending write, then an SPI read, then a new operation
+  // Each access is chosen one cycle ahead and driven from registers, since the FIFO head shows a
+  // lookup one cycle before its S1 and a lookup always takes the port.
 
   logic port_free;
   logic write_issue;
   logic spi_issue;
   logic maint_read_issue;
 
-  assign port_free        = !lookup_valid;
+  assign port_free        = !lookup_next_valid;
   assign write_issue      = port_free && maint_state == MAINT_WRITE;
   assign spi_issue        = port_free && maint_state != MAINT_WRITE && read_state == READ_IDLE &&
                             table_rd_valid && table_rd_sel < 4'd4;
   assign maint_read_issue = port_free && !spi_issue && maint_state == MAINT_IDLE &&
                             maint_valid && fill_done && !bist_en;
 
-  // S1 INDEXES AND MACRO PINS
+  // S0 INDEXES AND S1 MACRO PINS
 
   logic [8:0]  lookup_index [WAYS];
   logic [8:0]  maint_index [WAYS];
@@ -99,34 +118,47 @@ module hash_bank (
     logic [63:0] dout;
     logic        write_here;
     logic        spi_here;
+    logic        access_men;
+    logic        access_wen;
+    logic        access_ren;
+    logic [8:0]  access_address;
 
-    assign lookup_index[k] = way_index(lookup_addr[59:0], k);
-    assign maint_index[k]  = way_index(maint_addr, k);
-    assign write_here      = write_issue && pend_way == 2'(k);
-    assign spi_here        = spi_issue && table_rd_sel[1:0] == 2'(k);
+    assign write_here = write_issue && pend_way == 2'(k);
+    assign spi_here   = spi_issue && table_rd_sel[1:0] == 2'(k);
 
-    always_comb begin
-      men     = 1'b0;
-      wen     = 1'b0;
-      ren     = 1'b0;
-      address = table_rd_index;
-      if (lookup_valid) begin
-        men     = 1'b1;
-        ren     = 1'b1;
-        address = lookup_index[k];
-      end else if (write_here) begin
-        men     = 1'b1;
-        wen     = 1'b1;
-        address = pend_index;
-      end else if (maint_read_issue) begin
-        men     = 1'b1;
-        ren     = 1'b1;
-        address = maint_index[k];
-      end else if (spi_here) begin
-        men     = 1'b1;
-        ren     = 1'b1;
+    assign maint_index[k] = way_index(maint_addr, k);
+
+    always_ff @(posedge clk) begin
+      lookup_index[k] <= way_index(lookup_next_addr[59:0], k);
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        access_men <= 1'b0;
+        access_wen <= 1'b0;
+        access_ren <= 1'b0;
+      end else begin
+        access_men <= write_here || maint_read_issue || spi_here;
+        access_wen <= write_here;
+        access_ren <= maint_read_issue || spi_here;
       end
     end
+
+    always_ff @(posedge clk) begin
+      if (write_here) begin
+        access_address <= pend_index;
+      end else if (maint_read_issue) begin
+        access_address <= maint_index[k];
+      end else begin
+        access_address <= table_rd_index;
+      end
+    end
+
+    // A maintenance access is only chosen for a cycle without a lookup
+    assign men     = lookup_s1 || access_men;
+    assign ren     = lookup_s1 || access_ren;
+    assign wen     = access_wen;
+    assign address = lookup_s1 ? lookup_index[k] : access_address;
 
     sram_512x64 u_ram (
       .clk       (clk),
@@ -142,7 +174,7 @@ module hash_bank (
       .bist_wen  (bist_wen),
       .bist_ren  (bist_ren),
       .bist_addr (bist_addr),
-      .bist_din  (bist_din)
+      .bist_din  ({64{bist_data}})
     );
 
     // Read data stays on dout until the next read, so the capture needs no enable
@@ -169,7 +201,7 @@ module hash_bank (
       valid_s2 <= 1'b0;
       valid_s3 <= 1'b0;
     end else begin
-      valid_s2 <= lookup_valid;
+      valid_s2 <= lookup_s1;
       valid_s3 <= valid_s2;
     end
   end
@@ -197,14 +229,19 @@ module hash_bank (
   logic            any_hit;
   logic [2:0]      hit_port;
 
-  for (genvar k = 0; k < WAYS; k++) begin : gen_compare
-    logic        forward;
-    logic [63:0] entry;
+  // Both tag compares run side by side, and the index compare only selects between their results
+  logic pend_hit;
 
-    assign forward     = pend_valid && pend_way == 2'(k) && index_s3[k] == pend_index;
-    assign entry       = forward ? pend_entry : captured[k];
-    assign way_hit[k]  = entry[63] && entry[59:0] == key_s3;
-    assign way_port[k] = entry[62:60];
+  assign pend_hit = pend_entry[63] && pend_entry[59:0] == key_s3;
+
+  for (genvar k = 0; k < WAYS; k++) begin : gen_compare
+    logic forward;
+    logic captured_hit;
+
+    assign forward      = pend_valid && pend_way == 2'(k) && index_s3[k] == pend_index;
+    assign captured_hit = captured[k][63] && captured[k][59:0] == key_s3;
+    assign way_hit[k]   = forward ? pend_hit : captured_hit;
+    assign way_port[k]  = forward ? pend_entry[62:60] : captured[k][62:60];
   end
 
   always_comb begin
@@ -286,8 +323,11 @@ module hash_bank (
       case (maint_state)
         MAINT_IDLE: begin
           if (maint_read_issue) begin
-            maint_state <= MAINT_CAPTURE;
+            maint_state <= MAINT_READ;
           end
+        end
+        MAINT_READ: begin
+          maint_state <= MAINT_CAPTURE;
         end
         MAINT_CAPTURE: begin
           maint_state <= MAINT_DECIDE;
@@ -330,9 +370,12 @@ module hash_bank (
       case (read_state)
         READ_IDLE: begin
           if (spi_issue) begin
-            read_state <= READ_CAPTURE;
+            read_state <= READ_ISSUED;
             read_way   <= table_rd_sel[1:0];
           end
+        end
+        READ_ISSUED: begin
+          read_state <= READ_CAPTURE;
         end
         READ_CAPTURE: begin
           read_state <= READ_DONE;
@@ -357,7 +400,7 @@ module hash_bank (
   logic [WAYS-1:0] bist_mismatch;
 
   for (genvar k = 0; k < WAYS; k++) begin : gen_bist
-    assign bist_mismatch[k] = captured[k] != bist_expect;
+    assign bist_mismatch[k] = captured[k] != {64{bist_expect}};
   end
 
   always_ff @(posedge clk or negedge chip_rst_n) begin
@@ -371,7 +414,7 @@ module hash_bank (
   // The west bus rate keeps OPENs at least four core cycles apart
   always_comb begin
     if (rst_n && valid_s2) begin
-      assert (!lookup_valid);
+      assert (!lookup_s1);
     end
   end
 

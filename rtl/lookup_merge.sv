@@ -18,6 +18,8 @@ module lookup_merge (
 
   output logic        decision_valid,
   output logic [15:0] decision_beat,
+  output logic        decision_valid_next,
+  output logic [15:0] decision_beat_next,
   output logic        lookup_event
 );
 
@@ -74,13 +76,17 @@ module lookup_merge (
     end
   end
 
+  // The east transmitter also takes the decision ahead of this register, for its own beat register
+  assign decision_valid_next = valid_pipe[2];
+  assign decision_beat_next  = valid_pipe[2] ? {1'b0, result, target, tag_pipe[2]} : 16'd0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       decision_valid <= 1'b0;
       decision_beat  <= 16'd0;
     end else begin
-      decision_valid <= valid_pipe[2];
-      decision_beat  <= valid_pipe[2] ? {1'b0, result, target, tag_pipe[2]} : 16'd0;
+      decision_valid <= decision_valid_next;
+      decision_beat  <= decision_beat_next;
     end
   end
 

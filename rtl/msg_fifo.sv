@@ -127,8 +127,22 @@ module msg_fifo (
   );
 
   assign rd_valid      = rptr_gray != wptr_gray_rd;
-  assign rd_data       = entry[rptr_bin[2:0]];
   assign rptr_bin_next = rptr_bin + 4'd1;
+
+  // HEAD REGISTER
+  // The entry at the read pointer of the next cycle is registered every cycle. An entry is written
+  // with its pointer, a synchronizer stage before rd_valid shows it, so the edge that raises rd_valid
+  // already samples the written word, within the link-to-core maximum delay.
+  logic [2:0]  head_index;
+  logic [82:0] head_entry;
+
+  assign head_index = (rd_pop && rd_valid) ? rptr_bin_next[2:0] : rptr_bin[2:0];
+
+  always_ff @(posedge clk) begin
+    head_entry <= entry[head_index];
+  end
+
+  assign rd_data = head_entry;
 
   always_ff @(posedge clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin

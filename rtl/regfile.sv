@@ -142,9 +142,7 @@ module regfile (
     end
   end
 
-  assign table_rd_sel   = table_select;
-  assign table_rd_index = table_index;
-  assign attach_rd_phy  = table_index[4:0];
+  assign attach_rd_phy = table_index[4:0];
 
   // WIDE CONFIGURATION REGISTERS
 
@@ -284,10 +282,13 @@ module regfile (
   end
 
   // READ SEQUENCE
+  // Every read takes its data through two register stages: the table answer or the attached
+  // address first, then the register word. The frame's dummy clocks leave about 94 core cycles.
 
   typedef enum logic [1:0] {
     READ_IDLE,
-    READ_ANSWER,
+    READ_FETCH,
+    READ_WORD,
     READ_TABLE
   } read_state_t;
 
@@ -295,10 +296,12 @@ module regfile (
   logic [6:0]  read_address;
   logic        memory_table;
   logic        attached_table;
+  logic        from_hash;
+  logic        from_route;
   logic        table_done;
   logic [63:0] table_data;
-  logic        table_answer;
-  logic [63:0] table_word;
+  logic        answer_done;
+  logic [63:0] answer_word;
   logic [63:0] direct_word;
 
   // hash ways take 9 index bits, the other memories 8
@@ -306,10 +309,10 @@ module regfile (
   assign attached_table = table_select == TABLE_ATTACHED && table_index[8:5] == 4'd0;
 
   always_comb begin
-    if (table_select <= 4'd3) begin
+    if (from_hash) begin
       table_done = hash_rd_done;
       table_data = hash_rd_data;
-    end else if (table_select <= 4'd11) begin
+    end else if (from_route) begin
       table_done = route_rd_done;
       table_data = route_rd_data;
     end else begin
@@ -318,18 +321,37 @@ module regfile (
     end
   end
 
-  // The table units share the core reset and never answer while it is held, so a read then
-  // ends at once with zero. A read cut by the reset ends the same way, before the units restart.
-  assign table_answer = table_done || core_in_reset;
-  assign table_word   = core_in_reset ? 64'd0 : table_data;
-
   assign direct_word = attached_table ? attach_rd_addr : 64'd0;
 
+  // The table units share the core reset and never answer while it is held, so a read then
+  // ends at once with zero. A read cut by the reset ends the same way, before the units restart.
+  always_ff @(posedge clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      answer_done <= 1'b0;
+    end else begin
+      answer_done <= read_state == READ_TABLE && !answer_done && (table_done || core_in_reset);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_state == READ_TABLE) begin
+      answer_word <= core_in_reset ? 64'd0 : table_data;
+    end else begin
+      answer_word <= direct_word;
+    end
+  end
+
+  // The select and index are copied at the start of a read, so the wide fan-out to the table
+  // units comes from registers that nothing else loads.
   always_ff @(posedge clk or negedge chip_rst_n) begin
     if (!chip_rst_n) begin
       read_state     <= READ_IDLE;
       read_address   <= '0;
       table_rd_valid <= 1'b0;
+      table_rd_sel   <= '0;
+      table_rd_index <= '0;
+      from_hash      <= 1'b0;
+      from_route     <= 1'b0;
     end else begin
       case (read_state)
         READ_IDLE: begin
@@ -337,17 +359,24 @@ module regfile (
             read_address <= reg_address;
             if (reg_address == ADDR_TABLE_DATA_HI && memory_table && !core_in_reset) begin
               table_rd_valid <= 1'b1;
+              table_rd_sel   <= table_select;
+              table_rd_index <= table_index;
+              from_hash      <= table_select <= 4'd3;
+              from_route     <= table_select >= 4'd4 && table_select <= 4'd11;
               read_state     <= READ_TABLE;
             end else begin
-              read_state <= READ_ANSWER;
+              read_state <= READ_FETCH;
             end
           end
         end
-        READ_ANSWER: begin
+        READ_FETCH: begin
+          read_state <= READ_WORD;
+        end
+        READ_WORD: begin
           read_state <= READ_IDLE;
         end
         READ_TABLE: begin
-          if (table_answer) begin
+          if (answer_done) begin
             table_rd_valid <= 1'b0;
             read_state     <= READ_IDLE;
           end
@@ -364,11 +393,9 @@ module regfile (
   logic        low_load;
   logic        low_clk;
   logic [31:0] table_low;
-  logic [31:0] low_next;
 
-  assign low_load = (read_state == READ_TABLE && table_answer)
-                 || (read_state == READ_ANSWER && read_address == ADDR_TABLE_DATA_HI);
-  assign low_next = read_state == READ_TABLE ? table_word[31:0] : direct_word[31:0];
+  assign low_load = (read_state == READ_TABLE && answer_done)
+                 || (read_state == READ_WORD && read_address == ADDR_TABLE_DATA_HI);
 
   clock_gate u_low_gate (
     .clk         (clk),
@@ -381,7 +408,7 @@ module regfile (
     if (!chip_rst_n) begin
       table_low <= '0;
     end else begin
-      table_low <= low_next;
+      table_low <= answer_word[31:0];
     end
   end
 
@@ -421,13 +448,22 @@ module regfile (
       ADDR_SMP_DROP_COUNT:  register_word = count_value[3];
       ADDR_WALK_COUNT:      register_word = count_value[4];
       ADDR_TABLE_SELECT:    register_word = {12'd0, table_select, 7'd0, table_index};
-      ADDR_TABLE_DATA_HI:   register_word = direct_word[63:32];
+      ADDR_TABLE_DATA_HI:   register_word = answer_word[63:32];
       ADDR_TABLE_DATA_LO:   register_word = table_low;
       default:              register_word = 32'd0;
     endcase
   end
 
-  assign reg_read_done = (read_state == READ_ANSWER) || (read_state == READ_TABLE && table_answer);
-  assign reg_read_data = read_state == READ_TABLE ? table_word[63:32] : register_word;
+  // ANSWER REGISTERS
+
+  always_ff @(posedge clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      reg_read_done <= 1'b0;
+      reg_read_data <= '0;
+    end else begin
+      reg_read_done <= read_state == READ_WORD || (read_state == READ_TABLE && answer_done);
+      reg_read_data <= read_state == READ_TABLE ? answer_word[63:32] : register_word;
+    end
+  end
 
 endmodule

@@ -9,7 +9,7 @@ module route_store (
   input  logic        rs_port,
   input  logic [8:0]  rs_addr,
   input  logic [63:0] rs_wdata,
-  output logic        rs_stall,
+  output logic        rs_stall_next,
   output logic [63:0] rs_rdata,
 
   // SPI table read
@@ -27,9 +27,9 @@ module route_store (
   input  logic        bist_wen,
   input  logic        bist_ren,
   input  logic [8:0]  bist_addr,
-  input  logic [63:0] bist_din,
+  input  logic        bist_data,
   input  logic        bist_check,
-  input  logic [63:0] bist_expect,
+  input  logic        bist_expect,
   output logic        route_bist_fail
 );
 
@@ -40,8 +40,8 @@ module route_store (
   localparam logic [63:0] FOUND_MASK = 64'h4000_0000_0000_0000;
 
   // SPI READ REQUEST
-  // A table read takes the macros for one cycle ahead of discovery, which then
-  // sees rs_stall and holds its request.
+  // A table read takes the macros for one cycle ahead of discovery, which is told
+  // a cycle early, registers the stall itself and holds its request.
   logic       spi_armed;
   logic       spi_go;
   logic [2:0] spi_phy;
@@ -82,7 +82,7 @@ module route_store (
     end
   end
 
-  assign rs_stall = spi_go;
+  assign rs_stall_next = spi_hit;
 
   // CHANNEL INPUT REGISTERS
   // Channel c holds macros 2c and 2c+1, the four phys of wide port c.
@@ -168,7 +168,7 @@ module route_store (
       .bist_wen  (bist_wen),
       .bist_ren  (bist_ren),
       .bist_addr (bist_addr),
-      .bist_din  (bist_din)
+      .bist_din  ({64{bist_data}})
     );
 
     always_ff @(posedge clk) begin
@@ -200,7 +200,7 @@ module route_store (
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      mismatch[k] = (captured[k] != bist_expect);
+      mismatch[k] = (captured[k] != {64{bist_expect}});
     end
   end
 

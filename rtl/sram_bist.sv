@@ -10,9 +10,9 @@ module sram_bist (
   output logic        bist_wen,
   output logic        bist_ren,
   output logic [8:0]  bist_addr,
-  output logic [63:0] bist_din,
+  output logic        bist_data,
   output logic        bist_check,
-  output logic [63:0] bist_expect,
+  output logic        bist_expect,
 
   input  logic        hash_bist_fail,
   input  logic        route_bist_fail,
@@ -202,8 +202,9 @@ module sram_bist (
     end
   end
 
-  assign bist_din    = {64{port_data}};
+  // Solid backgrounds only, so one data bit and one expected bit go out and each bank widens them
+  assign bist_data   = port_data;
   assign bist_check  = check_delay[1];
-  assign bist_expect = {64{expect_delay[1]}};
+  assign bist_expect = expect_delay[1];
 
 endmodule
