@@ -91,7 +91,7 @@ A part that needs a stage or script we have not run yet says "not yet run".
      - An insert reads at r and writes at r+3, and a lookup with S1 at r+2 compares at r+4 against data read before the write.
      - moderate
      - The hash bank model fixes how long the pending record is kept.
-     - model: hash pipeline, which sets the record’s life to the cycle after the write (counterexample run PENDING_HOLD); bench: hash and stress runs, lookups aimed at addresses while they are inserted. The bench does not step S1 through each offset from an insert’s read.
+     - model: hash pipeline, which shows the record must forward through the cycle after the write, and keeps it, as the RTL does, until the next operation decides (counterexample run PENDING_HOLD); bench: hash and stress runs, lookups aimed at addresses while they are inserted. The bench does not step S1 through each offset from an insert’s read.
    * - R15
      - Maintenance that takes a lookup's S1 cycle adds a cycle to a latency budget with none spare.
      - moderate

@@ -166,7 +166,7 @@ A hash entry holds 60 address bits, a 3-bit wide port and a valid bit. A route e
 - An insert of an address that a way already holds at its index rewrites that way's port and never takes a second way. Otherwise it takes the lowest-numbered invalid way, or is refused, counted in ``REFUSED_COUNT`` and raised as cause ``refused``.
 - A delete carries the port and clears only a way whose address and port both match.
 - A lookup whose S1 falls after an operation's read, and before that operation's write is visible to the lookup's compare, matches each way's index against the pending operation and takes the pending entry in place of the way it replaces. A lookup therefore sees every operation whose read came before its own read.
-- An operation reads in a cycle r that no lookup takes, sets its pending record at r+2 and writes in the first free cycle from r+4, which is r+4 or r+5 because its access is chosen a cycle ahead and a lookup always wins the port. The record forwards in every S3 from r+3 through the cycle after the write. The hash pipeline model shows that a record dropped one cycle earlier lets a lookup with S1 at r+2 miss the insert.
+- An operation reads in a cycle r that no lookup takes, sets its pending record at r+2 and writes in the first free cycle from r+4, which is r+4 or r+5 because its access is chosen a cycle ahead and a lookup always wins the port. The record forwards in every S3 from r+3 through the cycle after the write. The RTL keeps the record until the next operation decides, which is longer. The hash pipeline model shows that a record dropped at the write lets a lookup with S1 at r+3, which compares at r+5, miss an insert written at r+4.
 - An operation completes some cycles before the pins can show it. The interface guarantees its effect for every OPEN whose last beat arrives 12 core cycles or more after ``STATUS.hash_busy`` falls.
 - After a chip reset, a core reset and a BIST run, all nine macros are zero-filled in parallel through their BIST ports. The fill writes one word a cycle, 512 words in a 512x64 macro, and takes about 520 core cycles. Until ``STATUS.fill_done`` rises the hash bank gives no table hit, and its rise starts a walk.
 - The fill gate is sampled with the lookup's read in S1 and travels with it to the compare, and it is closed while the fill or BIST holds the macros. Sampled at the compare, it lets a lookup that read a set just before the fill wrote it hit on power-up contents (Cardamom-ERT design review, cases M4 and B3).
@@ -395,7 +395,7 @@ fill          OPENs at full rate across the zero fill after chip and core resets
 Models
 ~~~~~~
 
-Both models report no error. The SMP walk reaches 7,161,306 states in under 4 minutes, the hash pipeline 61,746 states in under a second.
+Both models report no error. The SMP walk reaches 7,161,306 states in under 4 minutes, the hash pipeline 89,604 states in about a second.
 
 ============================================ ======================================================= ========
 Counterexample run                           Design choice turned off                                Case

@@ -20,11 +20,10 @@ $(BUILD)/%.c: %.m
 	mkdir -p $(BUILD)
 	$(RUMUR) --output $@ $<
 
-# Counterexample sources: true becomes false, and a hold of 1 becomes 0.
+# Counterexample sources: the design choice's constant goes from true to false
 $(BUILD)/%.m:
 	mkdir -p $(BUILD)
 	sed -e 's/^\(  $(lastword $(subst -, ,$*)) : \)true;/\1false;/' \
-	    -e 's/^\(  $(lastword $(subst -, ,$*)) : \)1;/\10;/' \
 	    $(firstword $(subst -, ,$*)).m > $@
 	! cmp -s $@ $(firstword $(subst -, ,$*)).m
 

@@ -4,9 +4,9 @@ const
   ADDRESS_COUNT : 2;
 
   -- DESIGN CHOICES
-  -- PENDING_HOLD is the number of cycles after the write cycle in which the pending record still
-  -- forwards. The counterexample runs set it to 0 or sample the fill status at the compare.
-  PENDING_HOLD : 1;
+  -- PENDING_HOLD keeps the pending record after its write until the next operation decides. The
+  -- counterexample runs drop the record at the write or sample the fill status at the compare.
+  PENDING_HOLD : true;
   FILL_GATE_AT_READ : true;
 
 type
@@ -52,19 +52,19 @@ var
   stage_4 : lookup;
 
   -- MAINTENANCE
-  operation : enum {operation_idle, operation_read_wait, operation_capture, operation_decide, operation_write_wait};
+  operation : enum {operation_idle, operation_request, operation_read, operation_capture, operation_decide,
+                    operation_write, operation_done};
   operation_delete : boolean;
   operation_address : address_id;
   operation_port : port_id;
   operation_data : ways;
+  access : enum {access_none, access_read, access_write};   -- port owner chosen a cycle ahead
 
   pending : record
     valid : boolean;
     way : way_id;
     set : set_id;
     value : entry;
-    written : boolean;
-    hold : 0..PENDING_HOLD;
   end;
 
   shadow : array [way_id] of array [set_id] of entry;   -- ghost: table with every operation read so far
@@ -197,6 +197,7 @@ ruleset first : 0..4; second : 0..4; third : 0..4; fourth : 0..4 do
     undefine operation_address;
     undefine operation_port;
     undefine operation_data;
+    access := access_none;
     undefine pending;
     pending.valid := false;
   end;
@@ -205,8 +206,8 @@ end;
 -- ONE CORE CYCLE
 -- new_lookup is 0 for none, else 1 + address. new_operation is 0 for none, else 1 + 4 x delete +
 -- 2 x address + port, and is offered only while discovery has no operation in the bank. The fill of
--- these two sets may begin late, as the last two sets of a full fill would, so that lookups can read
--- before it and between its writes.
+-- these two sets may begin late, as the last two sets of a full fill would, so that lookups can take
+-- S1 before it and during it.
 
 ruleset new_lookup : 0..ADDRESS_COUNT; new_operation : 0..8; start_fill : boolean do
   rule "cycle"
@@ -215,10 +216,16 @@ ruleset new_lookup : 0..ADDRESS_COUNT; new_operation : 0..8; start_fill : boolea
     & (new_operation = 0 | (operation = operation_idle & fill_done))
   ==>
   var port_taken : boolean;
+  var port_free_next : boolean;
   var way : 0..WAY_COUNT;
   var data : ways;
   var compare_pending : boolean;
   begin
+    -- macro port owners
+    -- A maintenance access is chosen one cycle ahead, so it yields to the lookup now in S0.
+    port_taken := stage_1.valid;
+    port_free_next := !stage_0.valid;
+
     -- S4: merge and check
     -- An operation takes effect at its read, so a lookup must return the table as it stood at its own
     -- read, which the shadow table gives.
@@ -256,7 +263,8 @@ ruleset new_lookup : 0..ADDRESS_COUNT; new_operation : 0..8; start_fill : boolea
     stage_3 := stage_2;
 
     -- S1: way indexes to the macros, read at the end of the cycle
-    port_taken := stage_1.valid;
+    -- While the fill holds the macros through the BIST port the read does not happen, and the table
+    -- before this cycle's fill write is taken as the stale read data.
     stage_2 := stage_1;
     if stage_1.valid then
       stage_2.data := read_ways(stage_1.address);
@@ -277,20 +285,11 @@ ruleset new_lookup : 0..ADDRESS_COUNT; new_operation : 0..8; start_fill : boolea
       stage_0.address := new_lookup - 1;
     end;
 
-    -- pending record ageing
-    if pending.valid & pending.written then
-      pending.hold := pending.hold - 1;
-      if pending.hold = 0 then
-        undefine pending;
-        pending.valid := false;
-      end;
-    end;
-
-    -- fill, in cycles that lookups leave
+    -- fill through the BIST port, one set per cycle
     if start_fill then
       fill_started := true;
     end;
-    if fill_started & !fill_done & !port_taken then
+    if fill_started & !fill_done then
       for way : way_id do
         table[way][fill_set].valid := false;
         undefine table[way][fill_set].address;
@@ -301,63 +300,76 @@ ruleset new_lookup : 0..ADDRESS_COUNT; new_operation : 0..8; start_fill : boolea
         fill_done := true;
         undefine fill_set;
       end;
-      port_taken := true;
+    end;
+
+    -- maintenance access chosen in the last cycle
+    if access != access_none then
+      assert !port_taken "maintenance access in a lookup's S1";
+    end;
+    if access = access_read then
+      operation_data := read_ways(operation_address);
+      way := chosen_way(operation_data, operation_delete, operation_address, operation_port);
+      if way != WAY_COUNT then
+        shadow[way][set_of(way, operation_address)] := new_entry(operation_delete, operation_address, operation_port);
+      end;
+    end;
+    if access = access_write then
+      table[pending.way][pending.set] := pending.value;
+      if !PENDING_HOLD then
+        undefine pending;
+        pending.valid := false;
+      end;
+    end;
+    access := access_none;
+
+    -- new request from discovery
+    if new_operation != 0 then
+      operation := operation_request;
+      operation_delete := new_operation > 4;
+      operation_address := ((new_operation - 1) / 2) % 2;
+      operation_port := (new_operation - 1) % 2;
     end;
 
     -- read-modify-write, one at a time
     switch operation
-    case operation_read_wait:
-      if !port_taken then
-        operation_data := read_ways(operation_address);
-        way := chosen_way(operation_data, operation_delete, operation_address, operation_port);
-        if way != WAY_COUNT then
-          shadow[way][set_of(way, operation_address)] := new_entry(operation_delete, operation_address, operation_port);
-        end;
-        operation := operation_capture;
-        port_taken := true;
+    case operation_request:
+      if port_free_next then
+        access := access_read;
+        operation := operation_read;
       end;
+    case operation_read:
+      operation := operation_capture;
     case operation_capture:
       operation := operation_decide;
     case operation_decide:
       way := chosen_way(operation_data, operation_delete, operation_address, operation_port);
       if way = WAY_COUNT then
-        operation := operation_idle;
+        undefine pending;
+        pending.valid := false;
+        operation := operation_done;
       else
         pending.valid := true;
         pending.way := way;
         pending.set := set_of(way, operation_address);
         pending.value := new_entry(operation_delete, operation_address, operation_port);
-        pending.written := false;
-        undefine pending.hold;
-        operation := operation_write_wait;
+        operation := operation_write;
       end;
-    case operation_write_wait:
-      if !port_taken then
-        table[pending.way][pending.set] := pending.value;
-        operation := operation_idle;
-        port_taken := true;
-        if PENDING_HOLD = 0 then
-          undefine pending;
-          pending.valid := false;
-        else
-          pending.written := true;
-          pending.hold := PENDING_HOLD;
-        end;
+    case operation_write:
+      if port_free_next then
+        access := access_write;
+        operation := operation_done;
       end;
+    case operation_done:
+      operation := operation_idle;
     else
+    end;
+    if operation = operation_idle | operation = operation_done then
+      undefine operation_data;
     end;
     if operation = operation_idle then
       undefine operation_delete;
       undefine operation_address;
       undefine operation_port;
-      undefine operation_data;
-    end;
-
-    if new_operation != 0 then
-      operation := operation_read_wait;
-      operation_delete := new_operation > 4;
-      operation_address := ((new_operation - 1) / 2) % 2;
-      operation_port := (new_operation - 1) % 2;
     end;
   end;
 end;
@@ -374,3 +386,6 @@ invariant "each address once in the table"
 
 invariant "table matches the operations once written"
   (fill_done & operation = operation_idle) -> table = shadow;
+
+invariant "held pending record matches the table"
+  (operation = operation_idle & pending.valid) -> table[pending.way][pending.set] = pending.value;
