@@ -69,7 +69,7 @@ SMP response      3    2-5   13:11 slot, 10 walk bit, 9:3 chunk, 2 final, 1:0 ze
 - OPEN: beats 1 to 4 are the destination SAS address, bits 63:48 first.
 - Phy event: beats 1 to 4 are the attached SAS address. The device type is 0 for none, 1 for an end device, 2 for an expander and 3 reserved (taken as none). A phy counts as attached when its link is up and its device type is 1 or 2.
 - BROADCAST (CHANGE): reports a change behind the given phy.
-- SMP response: the data beats carry response bytes ``8 x chunk`` onward, two bytes a beat, so a chunk holds 2, 4, 6 or 8 bytes. The chunk number counts from 0. Bytes at offsets 64 and above are not kept, but the final flag of such a chunk is acted on. The neighbour sends the chunks of one response in order, and sets ``final`` on the last one only.
+- SMP response: the data beats carry response bytes ``8 x chunk`` onward, two bytes a beat, so a chunk holds 2, 4, 6 or 8 bytes. A response byte that no chunk of the response carries reads as 0, so a field beyond a short response's end is 0. The chunk number counts from 0. Bytes at offsets 64 and above are not kept, but the final flag of such a chunk is acted on. The neighbour sends the chunks of one response in order, and sets ``final`` on the last one only.
 
 A message is malformed when its beat count is wrong for its type, its phy is 24 or more, a reserved header bit is set, or it has more than five beats. A malformed message is dropped whole and counted, and sets an interrupt cause. The west bus has no flow control. The chip accepts one five-beat message every five link cycles, and one-beat messages back to back, without loss.
 
@@ -278,6 +278,8 @@ Test mode
 ---------
 
 In shift mode (``test_mode`` and ``scan_en`` high) every register is clocked from ``core_clk`` at up to 25 MHz, and four scan chains run from ``west_data[3:0]`` to ``east_data[3:0]``. ``test_mode`` must be low and stay low in functional operation. In test mode every reset of the core comes from ``rst_n``.
+
+With ``test_mode`` high and ``scan_en`` low (capture), every register runs on ``core_clk``: ``west_clk`` and ``spi_sck`` are not used, the west bus and the SPI pins are sampled on the rising edge of ``core_clk``, and ``east_clk`` follows ``core_clk``. An OPEN sent in this mode is answered on the east bus, but the east beat timing of this mode is not specified (a beat may last more than one ``east_clk`` period). The ``CONTROL`` reset bits have no effect.
 
 Neighbour pinouts
 -----------------
