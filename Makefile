@@ -96,3 +96,5 @@ picture:
 
 clean-flow:
 	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects
+
+include mk/checks.mk
