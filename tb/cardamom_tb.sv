@@ -87,7 +87,7 @@ module cardamom_tb;
   );
 
   link_driver west (
-    .clk   (west_clk),
+    .clk   (west_drive_clk),
     .data  (west_data),
     .valid (west_valid),
     .last  (west_last)
@@ -181,6 +181,20 @@ module cardamom_tb;
   scheduled_response outgoing [$];
   scheduled_response move_held;
 
+  // answers kept back across a core reset
+  bit                hold_answers;
+  scheduled_response held_answers [$];
+  logic [71:0]       short_keys [$];
+
+  // Capture mode launches west beats on the falling edge of core_clk, half a cycle ahead of the
+  // rising edge that samples them, so that no launch races the capture.
+  bit           capture_mode;
+  bit           west_clock_stop;
+  bit           capture_tags [int];
+  wire          west_drive_clk;
+
+  assign west_drive_clk = capture_mode ? !core_clk : west_clk;
+
   initial begin
     core_clk = 1'b0;
     west_clk = 1'b0;
@@ -217,6 +231,9 @@ module cardamom_tb;
     move_to_phy = 0;
     moved_drive = '0;
     move_to_seen_early = 1'b0;
+    hold_answers = 1'b0;
+    capture_mode = 1'b0;
+    west_clock_stop = 1'b0;
     for (int s = 0; s < 8; s++) begin
       slot_last[s] = null;
       slot_timeout[s] = 0;
@@ -260,6 +277,21 @@ module cardamom_tb;
     end
   end
 
+  // A capture-mode beat may last several cycles, so each tag is taken once. Sampling a quarter period
+  // after the rising edge keeps clear of both core_clk edges.
+  initial begin
+    forever begin
+      @(posedge core_clk);
+      if (capture_mode) begin
+        #(period_ns / 4.0);
+        if (east_valid === 1'b1 && east_last === 1'b1 && east_data[15] === 1'b0 && !capture_tags.exists(int'(east_data[7:0]))) begin
+          capture_tags[int'(east_data[7:0])] = 1'b1;
+          board.decision(east_data, $realtime);
+        end
+      end
+    end
+  end
+
   // Two expanders behind port 0 (one of them second level), one behind port 1.
   expander_node first;
   expander_node second;
@@ -287,12 +319,15 @@ module cardamom_tb;
       return 1'b0;
     endfunction
 
-    function logic [63:0] new_address();
+    // A short form keeps bits 47:0 at zero, as a DISCOVER response cut after byte 25 gives it.
+    function logic [63:0] new_address(bit short_form = 1'b0);
       logic [59:0] candidate;
       bit          usable;
       logic [8:0]  index;
       for (int attempt = 0; attempt < 10000; attempt++) begin
         candidate = {28'($urandom), $urandom};
+        if (short_form)
+          candidate[47:0] = '0;
         usable = 1'b0;
         for (int w = 0; w < WAYS; w++)
           if (slot_count[w][way_index(candidate, w)] == 0)
@@ -474,8 +509,13 @@ module cardamom_tb;
         body[76] = 8'h20;
         body[77] = 8'h00;
         body[88] = 8'h50;
+        // ends inside the attached address, after bytes 24 and 25
+        if (mode == ANSWER_SHORT)
+          length = 26;
+        if (mode == ANSWER_VACANT || mode == ANSWER_VACANT_SHORT)
+          body[2] = 8'h10;
       end
-      if (failed)
+      if (failed || mode == ANSWER_VACANT_SHORT)
         length = 4;
       chunks.delete();
       for (int c = 0; 8 * c < length; c++) begin
@@ -490,7 +530,7 @@ module cardamom_tb;
 
     // A slot whose request got no final chunk is free again only twice SMP_TIMEOUT after the request
     // was queued, at most 32 cycles before its last beat. The first request after a reset waits for the
-    // reset quarantine.
+    // reset quarantine of twice SMP_TIMEOUT.
     function void check_slot(smp_request r);
       smp_request previous;
       realtime    limit;
@@ -500,7 +540,7 @@ module cardamom_tb;
       end
       if (!reset_checked) begin
         reset_checked = 1'b1;
-        if (r.seen < reset_end + quarantine_floor * period_ns)
+        if (r.seen < reset_end + 2 * quarantine_floor * period_ns)
           board.fail($sformatf("first SMP request %0.0f core cycles after the reset ended, SMP_TIMEOUT %0d",
                                (r.seen - reset_end) / period_ns, quarantine_floor));
       end
@@ -609,7 +649,10 @@ module cardamom_tb;
         s.chunks.push_front(stale);
         expected_drops++;
       end
-      outgoing.push_back(s);
+      if (hold_answers)
+        held_answers.push_back(s);
+      else
+        outgoing.push_back(s);
     endfunction
 
 
@@ -670,7 +713,7 @@ module cardamom_tb;
     endtask
 
     // A register-bit reset, held from one SPI write to the next.
-    task bit_reset(bit core, bit link, bit check_status);
+    task bit_reset(bit core, bit link, bit check_status, bit lost_events = 1'b0);
       logic [31:0] status;
       int          edges;
       edges = spi.final_edges;
@@ -689,6 +732,8 @@ module cardamom_tb;
           board.fail($sformatf("STATUS %h during a reset of core %0d link %0d", status, core, link));
         expect_register(REG_PHY_UP, 32'hFFFF_FFFF, 0, "PHY_UP in reset");
       end
+      if (lost_events)
+        lost_phy_events();
       fork
         begin
           #(50.0 + 39 * 100.0 - 10.0);
@@ -703,6 +748,38 @@ module cardamom_tb;
       note("west_ready");
       if (core)
         board.walk_commit();
+    endtask
+
+    // The phy events sent in a reset change direct-attach addresses and what port 1 reaches. All are
+    // lost, and the link layer sends every phy event again once west_ready is 1.
+    task lost_phy_events();
+      bit attach;
+      note("phy events during the reset");
+      for (int p = 8; p < 12; p++)
+        set_phy(p, 1'b1, DEVICE_END, new_address());
+      attach = !(phy_link[4] && phy_device[4] == DEVICE_EXPANDER);
+      if (second != null)
+        for (int p = 4; p < 8; p++)
+          set_phy(p, attach, DEVICE_EXPANDER, second.address);
+      wait_urgent_sent();
+    endtask
+
+    task check_lost_events();
+      expect_register(REG_PHY_UP, 32'hFFFF_FFFF, 0, "PHY_UP before the phy events are sent again");
+      for (int p = 4; p < 12; p++)
+        send_open(phy_address[p], int'($urandom % PHYS));
+    endtask
+
+    task check_resent_events();
+      logic [63:0] word;
+      expect_register(REG_PHY_UP, 32'hFFFF_FFFF, 32'(board.phy_up_mask()), "PHY_UP after the phy events are sent again");
+      for (int p = 4; p < 12; p++)
+        send_open(phy_address[p], int'($urandom % PHYS));
+      for (int p = 4; p < 12; p += 7) begin
+        read_table(TABLE_ATTACHED, p, word);
+        if (board.attached[p] && word != phy_address[p])
+          board.fail($sformatf("attached address of phy %0d reads %h after the phy events, expected %h", p, word, phy_address[p]));
+      end
     endtask
 
     task wait_west_ready();
@@ -1147,6 +1224,8 @@ module cardamom_tb;
       configure(3000);
       first = add_expander(8, 4);
       add_drives(first, 4, 2);
+      second = add_expander(6, 4);
+      add_drives(second, 4, 2);
       attach_expander(0, first);
       attach_drives();
       stream_run = 1'b1;
@@ -1164,11 +1243,16 @@ module cardamom_tb;
 
       // core reset alone, then link reset alone
       note("core reset alone, then link reset alone");
-      bit_reset(1'b1, 1'b0, 1'b1);
+      bit_reset(1'b1, 1'b0, 1'b1, 1'b1);
+      check_lost_events();
       wait_quiet();
       rewalk();
-      bit_reset(1'b0, 1'b1, 1'b1);
+      check_resent_events();
+      check_routes();
+      bit_reset(1'b0, 1'b1, 1'b1, 1'b1);
+      check_lost_events();
       rewalk();
+      check_resent_events();
       check_routes();
 
       // SPI frames cut short and with extra clocks
@@ -1387,10 +1471,7 @@ module cardamom_tb;
       // BIST with the core held in reset, then lookups and a walk
       note("BIST with the core held in reset, then lookups and a walk");
       walk_baseline(count);
-      read_table(TABLE_EXPANDERS, 0, word);
-      read_table(TABLE_EXPANDERS, 0, stable[0]);
-      if (stable[0] != word)
-        board.fail($sformatf("expander list index 0 reads %h, then %h", word, stable[0]));
+      check_expander_list(2);
       bit_reset_hold();
       read_table(TABLE_ROUTE, 0, word);
       if (word != 0)
@@ -1430,6 +1511,32 @@ module cardamom_tb;
       drain();
       probe_devices();
       check_counters();
+    endtask
+
+    // The list holds one entry for each expander walked and nothing beyond. Each entry is read again
+    // right after a read of another table, so a read that returns the previous word shows.
+    task check_expander_list(int listed);
+      logic [63:0] entry [$];
+      logic [63:0] word;
+      for (int i = 0; i <= listed; i++) begin
+        read_table(TABLE_EXPANDERS, i, word);
+        entry.push_back(word);
+      end
+      for (int i = 0; i < listed; i++) begin
+        if (entry[i] == 0)
+          board.fail($sformatf("expander list index %0d reads 0 with %0d expanders walked", i, listed));
+        for (int k = 0; k < i; k++)
+          if (entry[k] == entry[i])
+            board.fail($sformatf("expander list indexes %0d and %0d both read %h", k, i, entry[i]));
+      end
+      if (entry[listed] != 0)
+        board.fail($sformatf("expander list index %0d reads %h with %0d expanders walked", listed, entry[listed], listed));
+      for (int i = 0; i < listed; i++) begin
+        read_table(TABLE_ATTACHED, 23, word);
+        read_table(TABLE_EXPANDERS, i, word);
+        if (word != entry[i])
+          board.fail($sformatf("expander list index %0d reads %h, then %h", i, entry[i], word));
+      end
     endtask
 
     // core held in reset for BIST
@@ -1476,8 +1583,14 @@ module cardamom_tb;
       configure(20000);
       if (!$value$plusargs("fill=%d", fill_per_port))
         fill_per_port = 240;
-      first = add_expander(4 + fill_per_port, 4);
-      add_drives(first, 4, fill_per_port);
+      // Port 0 takes every route index: 200 drives, a second-level expander and its 55 drives. An
+      // expander reports at most 255 phys.
+      first = add_expander(205, 4);
+      add_drives(first, 4, 200);
+      third = add_expander(56, 0);
+      third.connect(0, DEVICE_EXPANDER, first.address);
+      add_drives(third, 1, 55);
+      first.connect(204, DEVICE_EXPANDER, third.address);
       second = add_expander(9 + fill_per_port, 4);
       add_drives(second, 4, fill_per_port);
       attach_expander(0, first);
@@ -1557,6 +1670,20 @@ module cardamom_tb;
       end
       write_register(REG_IRQ_STATUS, 32'h01);
       check_irq_pin("refused cause cleared");
+
+      // Every device of port 0 must be found at its index, the last one included. Only the fifth
+      // address of the full set is refused again.
+      note("second walk with every route index of port 0 in use");
+      walk_baseline(count);
+      predict_walk();
+      write_register(REG_CONTROL, 32'h8);
+      walk_count_exact = 1'b1;
+      wait_walk(count, 4500);
+      expect_register(REG_REFUSED_COUNT, 32'hFFFF_FFFF, 32'(tables.hash.refused), "REFUSED_COUNT after the second walk");
+      read_table(TABLE_ROUTE, ROUTE_INDEXES - 1, word);
+      if (word[63:60] != 4'b0101 || tables.route[0].position(word[59:0]) < 0)
+        board.fail($sformatf("route index %0d of port 0 reads %h after the second walk", ROUTE_INDEXES - 1, word));
+      check_routes(1'b0, 6);
     endtask
 
     // SMP TIMEOUTS, SHORT, ERROR, LONG, LATE AND STALE RESPONSES
@@ -1568,6 +1695,8 @@ module cardamom_tb;
       topo.seen.delete();
       late_first.delete();
       answer_delay.delete();
+      foreach (short_keys[i])
+        topo.answer_mode[short_keys[i]] = ANSWER_SHORT;
     endtask
 
     task expect_drops(logic [31:0] baseline, string what);
@@ -1590,6 +1719,7 @@ module cardamom_tb;
       logic [31:0] drops;
       logic [31:0] status;
       logic [63:0] removed;
+      logic [63:0] truncated;
       power_up();
       configure(1200);
       first = add_expander(12, 4);
@@ -1604,6 +1734,13 @@ module cardamom_tb;
       attach_expander(0, first);
       attach_expander(1, second);
       attach_drives();
+
+      // A DISCOVER response of 26 bytes carries only bytes 24 and 25 of the attached address, so the
+      // drive is recorded with bytes 26 to 31 at zero.
+      truncated = new_address(1'b1);
+      first.connect(9, DEVICE_END, {truncated[63:48], 16'($urandom | 1), $urandom});
+      short_keys.push_back(request_key(first.address, 1'b1, 9));
+      topo.answer_mode[request_key(first.address, 1'b1, 9)] = ANSWER_SHORT;
 
       // failed results answered on a resend still give a complete walk
       topo.answer_mode[request_key(first.address, 1'b0, 0)] = ANSWER_SHORT;
@@ -1624,6 +1761,14 @@ module cardamom_tb;
         board.fail("model expects an incomplete walk with every request answered on a resend");
       wait_walk(count, 600);
       check_routes();
+      check_hash_port(truncated, 0, "drive from a 26-byte DISCOVER response");
+      for (int k = 0; k < 3; k++)
+        send_open(truncated, 8 + k);
+      send_open(first.attached[9], 12);
+      drain();
+      if (!board.last_code.exists(truncated) || board.last_code[truncated] != RESULT_TABLE * 32)
+        board.fail("drive from a 26-byte DISCOVER response does not route by the table to port 0");
+      stream_run = 1'b1;
       expect_drops(drops, "SMP_DROP_COUNT after late and stale chunks");
       expect_register(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h28, "IRQ_STATUS after walk_done and smp_drop");
 
@@ -1692,6 +1837,24 @@ module cardamom_tb;
       walk_count_exact = 1'b1;
       wait_walk(count, 600);
       check_routes();
+
+      // PHY VACANT answers a DISCOVER with nothing attached, whatever the other bytes hold
+      note("DISCOVERs answered PHY VACANT: the walk completes and sweeps those phys");
+      clear_behaviour();
+      topo.answer_mode[request_key(first.address, 1'b1, 5)] = ANSWER_VACANT;
+      topo.answer_mode[request_key(second.address, 1'b1, 4)] = ANSWER_VACANT_SHORT;
+      walk_baseline(count);
+      predict_walk();
+      if (!walk_complete_expected || tables.route[0].position(first.attached[5][59:0]) >= 0 ||
+          tables.route[1].position(second.attached[4][59:0]) >= 0)
+        board.fail("model keeps a drive behind a vacant phy");
+      write_register(REG_CONTROL, 32'h8);
+      walk_count_exact = 1'b1;
+      wait_walk(count, 600);
+      expect_register(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h08, "IRQ_STATUS after a walk with vacant phys");
+      check_routes();
+      check_hash_port(first.attached[5], -1, "drive behind a vacant phy");
+      check_hash_port(second.attached[4], -1, "drive behind a vacant phy, short response");
 
       // one failed REPORT GENERAL and one failed DISCOVER, topology unchanged: the sweep keeps every drive
       note("failed results answered on a resend, topology unchanged: nothing swept");
@@ -1843,6 +2006,33 @@ module cardamom_tb;
       drain();
       if (!board.last_code.exists(moved_drive) || board.last_code[moved_drive] != RESULT_TABLE * 32 + 1)
         board.fail("moved drive does not route by the table to port 1");
+
+      // Answers to the requests still out at a core reset arrive once west_ready is back. The reset
+      // quarantines every slot, so each of their chunks is dropped and counted.
+      note("answers to requests from before a core reset arrive after it");
+      clear_behaviour();
+      stream_run = 1'b1;
+      walk_baseline(count);
+      write_register(REG_CONTROL, 32'h8);
+      wait_request(general, 100);
+      hold_answers = 1'b1;
+      while (held_answers.size() == 0 || outgoing.size() > 0 || west.urgent.size() > 0)
+        #100ns;
+      wait_urgent_sent();
+      bit_reset(1'b1, 1'b0, 1'b0);
+      hold_answers = 1'b0;
+      foreach (held_answers[i])
+        foreach (held_answers[i].chunks[c]) begin
+          west.push_urgent(held_answers[i].chunks[c]);
+          expected_drops++;
+        end
+      note($sformatf("%0d answers held across the reset", held_answers.size()));
+      held_answers.delete();
+      predict_walk();
+      wait_walk(count, 300);
+      expect_drops(drops, "SMP_DROP_COUNT after answers from before a core reset");
+      rewalk();
+      check_routes();
       probe_devices();
       expect_drops(drops, "SMP_DROP_COUNT at the end");
       check_counters();
@@ -2075,6 +2265,65 @@ module cardamom_tb;
       expect_register(REG_IRQ_STATUS, 32'h04, 32'h04, "malformed cause");
       expect_register(REG_WALK_COUNT, 32'hFFFF_FFFF, walks, "WALK_COUNT after malformed messages");
       check_counters();
+      if ($test$plusargs("capture"))
+        run_capture();
+    endtask
+
+    // CAPTURE MODE
+    // west_clk stops, so the west bus reaches the chip only if the link side runs on core_clk. SPI is
+    // not used in this mode, so the registers keep their chip-reset values.
+    task run_capture();
+      logic [63:0] drive [3];
+      logic [63:0] other;
+      note("capture mode: west_clk stopped, west bus and east bus on core_clk");
+      drain();
+      monitor_enable = 1'b0;
+      west_clock_stop = 1'b1;
+      #20ns;
+      board.level_now = LEVEL_FORBIDDEN;
+      test_mode = 1'b1;
+      rst_n = 1'b0;
+      #400ns;
+      board.reset_registers();
+      board.clear_attach(0);
+      tables.clear();
+      board.tables_cleared();
+      board.walk_commit();
+      own_address = '0;
+      rst_n = 1'b1;
+      capture_tags.delete();
+      board.latency_free = 1'b1;
+      capture_mode = 1'b1;
+      repeat (700)
+        @(posedge core_clk);
+
+      board.level_now = LEVEL_MANDATORY;
+      for (int k = 0; k < 3; k++) begin
+        drive[k] = new_address();
+        set_phy(10 + 3 * k, k != 2, DEVICE_END, drive[k]);
+      end
+      while (!west.idle())
+        @(posedge core_clk);
+      repeat (40)
+        @(posedge core_clk);
+      other = new_address();
+      send_open(drive[0], 3);
+      send_open(drive[1], 22);
+      send_open(drive[2], 0);
+      send_open(64'd0, 5);
+      send_open(other, 7);
+      send_open(drive[0], 10);
+      while (!west.idle())
+        @(posedge core_clk);
+      repeat (200)
+        @(posedge core_clk);
+      if (board.mandatory_pending() > 0)
+        board.fail($sformatf("%0d OPENs in capture mode without a decision", board.mandatory_pending()));
+      board.drop_unanswered();
+      if (!board.last_code.exists(drive[0]) || board.last_code[drive[0]] != RESULT_DIRECT * 32 + 10)
+        board.fail("OPEN in capture mode to the drive on phy 10 not routed direct");
+      if (!board.last_code.exists(64'd0) || board.last_code[64'd0] != RESULT_DIRECT * 32 + OWN_TARGET)
+        board.fail("OPEN in capture mode to the own address not routed to phy 31");
     endtask
 
     // ONE-BEAT BURSTS DURING A SWEEP, LOOKUPS WITH SPI READS AND INSERTS
@@ -2167,7 +2416,11 @@ module cardamom_tb;
       forever #(period_ns / 2.0) core_clk = ~core_clk;
       begin
         #(west_phase_ns);
-        forever #5ns west_clk = ~west_clk;
+        forever begin
+          #5ns;
+          if (!west_clock_stop || west_clk)
+            west_clk = ~west_clk;
+        end
       end
     join_none
     control = new();

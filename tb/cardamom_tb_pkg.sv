@@ -138,6 +138,7 @@ package cardamom_tb_pkg;
     logic [7:0]  next_tag;
     int          level_now;
     bit          no_table_now;
+    bit          latency_free;    // capture mode leaves the east beat timing open
 
     // east bus
     smp_request  requests [$];
@@ -162,6 +163,7 @@ package cardamom_tb_pkg;
       next_tag = 8'd0;
       level_now = LEVEL_OPTIONAL;
       no_table_now = 1'b0;
+      latency_free = 1'b0;
       last_smp_beat = 0;
       for (int s = 0; s < 8; s++) begin
         final_launch[s][0] = 0;
@@ -208,7 +210,10 @@ package cardamom_tb_pkg;
       end
     endfunction
 
+    // A phy event sent while its side is in reset is lost.
     function void phy_event(int phy, bit up, int device, logic [63:0] address, realtime launched);
+      if (level_now == LEVEL_FORBIDDEN)
+        return;
       previous_attached[phy] = attached[phy];
       previous_address[phy] = attached_address[phy];
       link_up[phy] = up;
@@ -371,7 +376,7 @@ package cardamom_tb_pkg;
           fail($sformatf("OPEN tag %0d to %h saw the table before a change it had already shown", r.tag, r.destination));
       end
       last_code[r.destination] = code;
-      if (r.level == LEVEL_MANDATORY && last_smp_beat < r.launched) begin
+      if (r.level == LEVEL_MANDATORY && last_smp_beat < r.launched && !latency_free) begin
         latency = (now - r.launched) / period;
         latency_samples++;
         if (latency > worst_latency)

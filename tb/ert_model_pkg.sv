@@ -21,6 +21,8 @@ package ert_model_pkg;
   localparam int ANSWER_SHORT = 2;
   localparam int ANSWER_LONG = 3;
   localparam int ANSWER_STALE_FIRST = 4;
+  localparam int ANSWER_VACANT = 5;          // DISCOVER result 0x10 with the attached fields filled in
+  localparam int ANSWER_VACANT_SHORT = 6;    // DISCOVER result 0x10 in four bytes
 
   // HASH INDEX
   function automatic logic [59:0] rotate_left_60(logic [59:0] value, int amount);
@@ -344,8 +346,13 @@ package ert_model_pkg;
               complete = 1'b0;
               continue;
             end
+            if (mode_of(request_key(node.address, 1'b1, p)) inside {ANSWER_VACANT, ANSWER_VACANT_SHORT})
+              continue;
             kind = node.device_type[p];
             device = node.attached[p];
+            // a short DISCOVER response ends after byte 25, so bytes 26 to 31 of the address read as 0
+            if (mode_of(request_key(node.address, 1'b1, p)) == ANSWER_SHORT)
+              device[47:0] = '0;
             if (node.link_rate[p] < 8 || kind < 1)
               continue;
             if (device == own_address || device[63:60] != 4'h5)
