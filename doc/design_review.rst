@@ -66,7 +66,7 @@ A part that needs a stage or script we have not run yet says "not yet run".
      - Shifting a pattern through the core-reset register bit resets the core in mid-shift.
      - serious
      - In test mode each domain's reset comes from ``rst_n``, the register-bit resets and the ``spi_csn`` clear are gated off, and clock gates take their test enable from ``scan_en``.
-     - scan shift simulation through all four chains: not yet run. The floorplan check holds only the chains’ lengths and pads.
+     - scan shift simulation through all four chains (check-scan on run r01): chains 1 to 3 replay at their lengths; chain 0 needs two extra clocks at its falling-edge registers, listed as open.
    * - R10
      - A late DISCOVER response lets the walk complete without it, and the sweep deletes that phy's devices although nothing moved.
      - serious
@@ -141,12 +141,12 @@ A part that needs a stage or script we have not run yet says "not yet run".
      - A late SMP response is taken as the answer to a reused slot, also after two quick restarts that bring the walk bit back, or after a core reset.
      - serious
      - Slot quarantine after a timeout, a restart or a core reset, until the final chunk arrives or a further ``SMP_TIMEOUT`` passes. Lengthened by M1.
-     - model: SMP walk (counterexample runs QUARANTINE_AFTER_TIMEOUT and RESTART_QUARANTINE_FROM_REQUEST); bench: exchange run, late answer after a timeout and two quick restarts. A late response after a core reset: not yet run.
+     - model: SMP walk (counterexample runs QUARANTINE_AFTER_TIMEOUT and RESTART_QUARANTINE_FROM_REQUEST); bench: exchange run, late answer after a timeout and two quick restarts. bench: exchange run, answers held across a core reset and released after it are dropped and counted.
    * - C4
      - Phy events lost during a link or core reset leave the attached addresses wrong.
      - serious
      - Either reset marks every phy unattached. The link layer resends all phy events once ``STATUS.west_ready`` is 1, and a walk follows.
-     - bench: resets and broadcast runs, ``PHY_UP`` reads 0 in each reset and every phy event is resent after it. Phy events sent during a reset: not yet run.
+     - bench: resets and broadcast runs, ``PHY_UP`` reads 0 in each reset and every phy event is resent after it. bench: resets runs, phy events sent during a link or a core reset are lost, and the resent events restore the direct matches and the walk.
    * - C5
      - An SMP request does not say which wide port leads to its target, so the connection manager cannot route it.
      - serious
@@ -161,7 +161,7 @@ A part that needs a stage or script we have not run yet says "not yet run".
      - A request is outstanding at a restart and its slot is quarantined for ``SMP_TIMEOUT`` from the restart. Two quick restarts bring the walk bit back, the slot is reused, and the old response, still within twice ``SMP_TIMEOUT`` of its request, is taken as the new answer.
      - serious
      - A slot restarted or reset stays quarantined until its final chunk or twice ``SMP_TIMEOUT`` after its request, the same end as a timed-out slot. After a chip or core reset every slot is quarantined for twice ``SMP_TIMEOUT``.
-     - model: SMP walk, counterexample run RESTART_QUARANTINE_FROM_REQUEST; bench: exchange run, two quick restarts with the old answer at 1.9 times ``SMP_TIMEOUT``. The bench holds the first request after a reset to one ``SMP_TIMEOUT`` only, so the doubled reset quarantine is not yet checked.
+     - model: SMP walk, counterexample run RESTART_QUARANTINE_FROM_REQUEST; bench: exchange run, two quick restarts with the old answer at 1.9 times ``SMP_TIMEOUT``. Every run holds the first request after a chip or core reset to twice ``SMP_TIMEOUT``.
    * - M2
      - A drive moves from wide port 0 to 1 during a walk, and port 1's DISCOVER is answered before port 0's older one, so the hash ends at (A, 0) with A in both tables. The next walk finds A in port 1's table and makes no insert, and its sweep deletes (A, 0). A is then missing from the hash while its route entry stays.
      - serious
@@ -171,7 +171,7 @@ A part that needs a stage or script we have not run yet says "not yet run".
      - One REPORT GENERAL answered with a non-zero function result is taken as an expander with nothing attached. The walk completes, and the sweep deletes every drive behind that port although nothing moved.
      - serious
      - A non-zero function result counts as no answer. The request is sent again, at most twice, and the walk then ends incomplete with no sweep. PHY VACANT (0x10) in a DISCOVER is an answer with nothing attached. The DISCOVERs of an expander whose REPORT GENERAL stays unanswered are not sent, since the first model deadlocked waiting for them.
-     - model: SMP walk, counterexample run RESEND_FAILED_RESULT; bench: smp run, failed results answered on a resend, and a REPORT GENERAL failed or unanswered on every send. A PHY VACANT response: not yet run.
+     - model: SMP walk, counterexample run RESEND_FAILED_RESULT; bench: smp run, failed results answered on a resend, and a REPORT GENERAL failed or unanswered on every send. bench: smp run, two DISCOVERs answered PHY VACANT, after which the walk completes and sweeps both drives.
    * - M4
      - A lookup reads a set just before the zero fill reaches it, the fill writes that set and raises ``fill_done``, and the lookup's compare two cycles later hits on the power-up contents.
      - serious
