@@ -143,11 +143,15 @@ module expander_list (
   // No reset here, so the compare keeps working while the core is held in reset.
   logic bist_upper_d1;
   logic bist_upper_d2;
+  logic check_local;
+  logic expect_local;
 
   always_ff @(posedge clk) begin
     bist_upper_d1  <= bist_addr[8];
     bist_upper_d2  <= bist_upper_d1;
-    list_bist_fail <= bist_check && !bist_upper_d2 && (captured != {64{bist_expect}});
+    check_local    <= bist_check;
+    expect_local   <= bist_expect;
+    list_bist_fail <= check_local && !bist_upper_d2 && (captured != {64{expect_local}});
   end
 
 endmodule

@@ -398,16 +398,22 @@ module hash_bank (
   // BIST COMPARE, on the chip reset since BIST runs while the core is held in reset
 
   logic [WAYS-1:0] bist_mismatch;
+  logic            check_local;
+  logic            expect_local;
 
   for (genvar k = 0; k < WAYS; k++) begin : gen_bist
-    assign bist_mismatch[k] = captured[k] != {64{bist_expect}};
+    assign bist_mismatch[k] = captured[k] != {64{expect_local}};
   end
 
   always_ff @(posedge clk or negedge chip_rst_n) begin
     if (!chip_rst_n) begin
+      check_local    <= 1'b0;
+      expect_local   <= 1'b0;
       hash_bist_fail <= 1'b0;
     end else begin
-      hash_bist_fail <= bist_check && |bist_mismatch;
+      check_local    <= bist_check;
+      expect_local   <= bist_expect;
+      hash_bist_fail <= check_local && |bist_mismatch;
     end
   end
 

@@ -197,15 +197,22 @@ module route_store (
   // BIST COMPARE
   // No reset here, so the compare keeps working while the core is held in reset.
   logic [3:0] mismatch;
+  logic       check_local;
+  logic       expect_local;
+
+  always_ff @(posedge clk) begin
+    check_local  <= bist_check;
+    expect_local <= bist_expect;
+  end
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      mismatch[k] = (captured[k] != {64{bist_expect}});
+      mismatch[k] = (captured[k] != {64{expect_local}});
     end
   end
 
   always_ff @(posedge clk) begin
-    route_bist_fail <= bist_check && (|mismatch);
+    route_bist_fail <= check_local && (|mismatch);
   end
 
 endmodule

@@ -177,8 +177,8 @@ module sram_bist (
   // BIST PORT REGISTERS
 
   logic       port_data;
-  logic [1:0] check_delay;
-  logic [1:0] expect_delay;
+  logic       check_delay;
+  logic       expect_delay;
 
   always_ff @(posedge clk or negedge chip_rst_n) begin
     if (!chip_rst_n) begin
@@ -188,8 +188,8 @@ module sram_bist (
       bist_ren     <= 1'b0;
       bist_addr    <= '0;
       port_data    <= 1'b0;
-      check_delay  <= '0;
-      expect_delay <= '0;
+      check_delay  <= 1'b0;
+      expect_delay <= 1'b0;
     end else begin
       bist_en      <= state != IDLE;
       bist_men     <= state == FILL || state == MARCH;
@@ -197,14 +197,16 @@ module sram_bist (
       bist_ren     <= state == MARCH && march_read;
       bist_addr    <= address;
       port_data    <= state == MARCH && (march_read ? read_value : write_value);
-      check_delay  <= {check_delay[0], bist_ren};
-      expect_delay <= {expect_delay[0], port_data};
+      check_delay  <= bist_ren;
+      expect_delay <= port_data;
     end
   end
 
-  // Solid backgrounds only, so one data bit and one expected bit go out and each bank widens them
+  // Solid backgrounds only, so one data bit and one expected bit go out and each bank widens them.
+  // The strobe and expected bit leave a cycle ahead of their compare, since each bank registers
+  // them beside its macros before the wide compare.
   assign bist_data   = port_data;
-  assign bist_check  = check_delay[1];
-  assign bist_expect = expect_delay[1];
+  assign bist_check  = check_delay;
+  assign bist_expect = expect_delay;
 
 endmodule
