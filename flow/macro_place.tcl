@@ -7,12 +7,16 @@
 # route-store pair, expander list. In each pair the lower macro is mirrored (MX, pins north) and
 # the upper one is upright (R0, pins south), so both face one pin channel. The hash channels then
 # lie at the height of the west and east data pads.
+#
+# About three quarters of the strip logic is placed west of the column (lookup front end,
+# discovery, SMP buffers), so the west strip takes three quarters of the width. Both strips carry
+# every vertical wire of the core, since Metal2 to Metal4 stop at the macros.
 
 set halo 10.0
 set south_band 60.0
 set hash_channel 60.0
 set store_channel 46.0
-set west_share 0.667
+set west_share 0.75             ;# share of the strip width west of the column
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]

@@ -98,3 +98,23 @@ connect_by_abutment
 place_bondpad -bond bondpad_70x70 u_pad_* -offset [list 5.0 [expr {-$bond_pad}]]
 
 remove_io_rows
+
+# SIGNAL KEEP-OUT OVER THE PAD ROWS
+# The pads' supply rails run along each row from Metal3 to TopMetal2, so no signal can get into the
+# gaps between them, yet the global router counts those gaps as capacity and detours core nets
+# through them. Signal layers are closed over the rows, short of the pins at the pads' inner edge.
+
+set pin_reach 25.0
+set inner [expr {$row_start - $pin_reach}]
+set keep_outs [list \
+  0 0 $inner $die_height \
+  [expr {$die_width - $inner}] 0 $die_width $die_height \
+  $inner 0 [expr {$die_width - $inner}] $inner \
+  $inner [expr {$die_height - $inner}] [expr {$die_width - $inner}] $die_height]
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  set routing [[ord::get_db_tech] findLayer $layer]
+  foreach {left bottom right top} $keep_outs {
+    odb::dbObstruction_create $block $routing [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] \
+      [ord::microns_to_dbu $right] [ord::microns_to_dbu $top]
+  }
+}

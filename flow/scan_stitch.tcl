@@ -108,7 +108,8 @@ foreach entry [lsort -real -index 0 $order] {
     set row [expr {int($y / $band)}]
     lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $unit]
   }
-  set units [lsort -real -index 1 [lsort -integer -index 0 $keyed]]
+  # lsort is stable, so the band, sorted last, is the primary key
+  set units [lsort -integer -index 0 [lsort -real -index 1 $keyed]]
   set total 0
   foreach unit $units { incr total [llength [lindex $unit 2]] }
   set taken 0
