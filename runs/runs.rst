@@ -1,16 +1,19 @@
 Runs
 ====
 
-Every run that decided something, in order. The commit is that of the flow; r01 placed the RTL of commit 2cdc8bc. Slack is at the slow corner (1.08 V, 125 C) unless a column says otherwise. A run that stopped before a stage leaves that stage's columns empty.
+Every run that decided something, in order. Slack is at the slow corner (1.08 V, 125 C) and hold at the fast corner, from the flow's own reports. The commit is that of the flow and RTL that the run used. A run that stopped before a stage leaves that stage's columns empty.
 
-===== ========== =============== ======== ========= ========= ========== =========== ====== =========================================
-Run   Commit     Stage reached   WNS (ns) TNS (ns)  Hold (ns) Overflow   DRC markers Util.  Cells / area
-===== ========== =============== ======== ========= ========= ========== =========== ====== =========================================
-r01   f7de5f6    placement       -6.02    -1125     -0.70     377,329                43.1%  39,181 / 0.693 mm2
-===== ========== =============== ======== ========= ========= ========== =========== ====== =========================================
+===== ============================ =============== ======== ========= ========= ========== =========== ====== ======================
+Run   Commit                       Stage reached   WNS (ns) TNS (ns)  Hold (ns) Overflow   DRC markers Util.  Cells / area
+===== ============================ =============== ======== ========= ========= ========== =========== ====== ======================
+r01   2cdc8bc (RTL), f7de5f6       placement       -6.02    -1125     -0.70     377,329                43.1%  39,181 / 0.693 mm2
+r02   494f26d (RTL), b68b407       placement       -0.64    -2.9                33,831                 43.7%  32,502 / 0.703 mm2
+r03   494f26d (RTL), b68b407       clock tree      -2.14    -92.4     -0.22                                   r02 + 860 hold buffers
+r04   b68b407                      placement       -0.59    -4.07     -0.68     30,442                 44.1%  33,444 / 0.709 mm2
+===== ============================ =============== ======== ========= ========= ========== =========== ====== ======================
 
 Notes on the columns:
 
-- WNS, TNS and hold are from ideal clocks and placement parasitics until a run has a clock tree.
+- WNS, TNS and hold are from ideal clocks and placement parasitics until a run has a clock tree. r01 was not repaired; r02 and r04 were repaired after detailed placement.
 - Overflow is the global router's total, with the route stage's layer reserves.
 - Utilization is the placed standard-cell area over the core area left free by the SRAMs and their 10 um halos.
