@@ -73,11 +73,13 @@ check-floorplan-fault:
 	grep -q "^FAIL  macro_orientation" $(WORK_HOME)/checks/fault.log
 
 # The landing test: lock, design, bench and mutants, then the flow through global placement with
-# its checks, the early sign-off and the floorplan targets
+# its checks and the early sign-off. Placement then goes on to legal positions, where the floorplan
+# targets are judged, since the halos hold only once cells are legalized.
 test:
 	signoff run signoff/cardamom.toml --only lock,design,bench,mutants -j $(THREADS) --out $(TEST_OUT)/function
 	$(MAKE) ci THREADS=$(THREADS)
-	$(MAKE) check-floorplan check-floorplan-fault CHECK_ODB=$(RESULTS)/3_3_place_gp.odb THREADS=$(THREADS)
+	$(ORFS) place
+	$(MAKE) check-floorplan check-floorplan-fault CHECK_ODB=$(RESULTS)/3_place.odb THREADS=$(THREADS)
 
 signoff: final
 	signoff run signoff/cardamom.toml
