@@ -10,10 +10,11 @@ r01   2cdc8bc (RTL), f7de5f6       placement       -6.02    -1125     -0.70     
 r02   494f26d (RTL), b68b407       placement       -0.64    -2.9                33,831                 43.7%  32,502 / 0.703 mm2
 r03   494f26d (RTL), b68b407       clock tree      -2.14    -92.4     -0.22                                   r02 + 860 hold buffers
 r04   b68b407                      placement       -0.59    -4.07     -0.68     30,442                 44.1%  33,444 / 0.709 mm2
+r05   a75eb79                      placement       -0.47    -1.26     -0.68     30,729                 44.1%  33,452 / 0.709 mm2
 ===== ============================ =============== ======== ========= ========= ========== =========== ====== ======================
 
 Notes on the columns:
 
-- WNS, TNS and hold are from ideal clocks and placement parasitics until a run has a clock tree. r01 was not repaired; r02 and r04 were repaired after detailed placement.
+- WNS, TNS and hold are from ideal clocks and placement parasitics until a run has a clock tree. r01 was not repaired; r02, r04 and r05 were repaired after detailed placement.
 - Overflow is the global router's total, with the route stage's layer reserves.
 - Utilization is the placed standard-cell area over the core area left free by the SRAMs and their 10 um halos.
