@@ -45,9 +45,9 @@ check-scan-fault: $(SCAN)/netlist.v $(SCAN)/cells.v
 	grep -q "no replay of its input" $(SCAN)/fault.log
 
 # FOUR-STATE RESET
-# Icarus from its all-X start. Icarus 13 does not compile every construct of the RTL, so the same
-# testbench also runs on the RTL as elaborated by yosys (processes only, no synthesis), where a
-# mux takes the place of each if and propagates an unknown select more pessimistically.
+# Icarus from its all-X start, on the RTL itself. The same testbench also runs on the RTL as
+# elaborated by yosys (processes only, no synthesis), where a mux takes the place of each if and
+# propagates an unknown select more pessimistically.
 
 RESET_X := $(CHECKS)/reset_x
 RTL_FILES := $(wildcard rtl/*.sv)
@@ -73,7 +73,9 @@ check-reset-x-elaborated:
 	vvp -n $(RESET_X)/elaborated.vvp | tee $(RESET_X)/elaborated.log
 	grep -q "^RESET X PASS" $(RESET_X)/elaborated.log
 
-# The east queue's count loses its reset in a copy of the RTL, which must leave east_valid unknown
+# The east queue's count loses its reset in a copy of the RTL, which must leave east_valid unknown.
+# The copy is elaborated first, because Icarus takes an unknown if condition as false and the RTL
+# run alone passes with this fault.
 check-reset-x-fault:
 	rm -rf $(RESET_X)/fault_rtl
 	mkdir -p $(RESET_X)/fault_rtl

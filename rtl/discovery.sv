@@ -362,7 +362,8 @@ module discovery #(
         if (slot_unanswered[s]) begin
           if (slot_request[s].resends < RESEND_LIMIT) begin
             resend_pending[s]       <= 1'b1;
-            slot_request[s].resends <= slot_request[s].resends + 2'd1;
+            slot_request[s]         <= {slot_request[s].discover, slot_request[s].port, slot_request[s].index,
+                                        slot_request[s].phy, slot_request[s].resends + 2'd1};
           end else begin
             walk_failed <= 1'b1;
             if (!slot_request[s].discover) begin
@@ -656,6 +657,7 @@ module discovery #(
   logic [7:0]  free_index;
   logic [7:0]  write_index;
   logic [1:0][8:0] high_water;         // one above the highest route index written
+  logic [8:0]  port_high_water;
   logic [8:0]  sweep_index;
   logic [8:0]  sweep_last;
   logic        table_go;
@@ -665,8 +667,10 @@ module discovery #(
   logic [7:0][63:0] phy_addr;
   logic             seed_present;
   logic [1:0]       seed_lane;
+  logic [63:0]      seed_addr;
 
-  assign phy_addr = route_phy_addr;
+  assign phy_addr  = route_phy_addr;
+  assign seed_addr = phy_addr[{seed_port, seed_lane}];
 
   always_comb begin
     seed_present = 1'b0;
@@ -688,6 +692,7 @@ module discovery #(
   logic       scan_result_valid;
   logic       scan_result_match;
 
+  assign port_high_water = high_water[table_port];
   assign scan_limit   = (table_state == TABLE_LIST_SCAN) ? list_count : high_water[table_port];
   assign scan_issue   = !scan_stop && scan_index < scan_limit;
   assign scan_drained = (table_state == TABLE_LIST_SCAN)
@@ -804,8 +809,8 @@ module discovery #(
             seeding     <= 1'b0;
             table_state <= TABLE_IDLE;
           end else if (seed_present) begin
-            candidate_addr     <= phy_addr[{seed_port, seed_lane}][59:0];
-            candidate_naa      <= phy_addr[{seed_port, seed_lane}][63:60];
+            candidate_addr     <= seed_addr[59:0];
+            candidate_naa      <= seed_addr[63:60];
             candidate_expander <= 1'b1;
             table_port         <= seed_port;
             scan_index         <= '0;
@@ -819,21 +824,33 @@ module discovery #(
 
         // response bytes 2, 8 to 15 and 24 to 31
         TABLE_FETCH0: begin
-          table_state <= stop_request ? TABLE_IDLE : TABLE_FETCH1;
+          if (stop_request) begin
+            table_state <= TABLE_IDLE;
+          end else begin
+            table_state <= TABLE_FETCH1;
+          end
         end
 
         TABLE_FETCH1: begin
           // PHY VACANT is a DISCOVER answer with nothing attached, not a failure
           rsp_vacant  <= table_discover && buf_rd_data[47:40] == PHY_VACANT;
           rsp_error   <= buf_rd_data[47:40] != 8'd0 && !(table_discover && buf_rd_data[47:40] == PHY_VACANT);
-          table_state <= stop_request ? TABLE_IDLE : TABLE_FETCH3;
+          if (stop_request) begin
+            table_state <= TABLE_IDLE;
+          end else begin
+            table_state <= TABLE_FETCH3;
+          end
         end
 
         TABLE_FETCH3: begin
           rsp_phys    <= buf_rd_data[55:48];
           rsp_type    <= buf_rd_data[30:28];
           rsp_rate    <= buf_rd_data[19:16];
-          table_state <= stop_request ? TABLE_IDLE : TABLE_ADDRESS;
+          if (stop_request) begin
+            table_state <= TABLE_IDLE;
+          end else begin
+            table_state <= TABLE_ADDRESS;
+          end
         end
 
         // attached address, bytes 24 to 31, and its checks against the other fields
@@ -844,7 +861,11 @@ module discovery #(
           candidate_own      <= buf_rd_data == own_addr;
           rsp_attached       <= !rsp_error && !rsp_vacant && rsp_rate >= 4'd8 && rsp_type != 3'd0
                                 && rsp_type <= 3'd3;
-          table_state        <= stop_request ? TABLE_IDLE : TABLE_EVAL;
+          if (stop_request) begin
+            table_state <= TABLE_IDLE;
+          end else begin
+            table_state <= TABLE_EVAL;
+          end
         end
 
         TABLE_EVAL: begin
@@ -915,8 +936,8 @@ module discovery #(
             end else if (free_seen) begin
               write_index <= free_index;
               table_state <= TABLE_WRITE0;
-            end else if (!high_water[table_port][8]) begin
-              write_index <= high_water[table_port][7:0];
+            end else if (!port_high_water[8]) begin
+              write_index <= port_high_water[7:0];
               table_state <= TABLE_WRITE0;
             end else begin
               route_refused_event <= 1'b1;
@@ -957,7 +978,11 @@ module discovery #(
         // follows a device that moved back to a port after a restarted walk.
         TABLE_INSERT: begin
           if (maint_done) begin
-            table_state <= candidate_expander ? TABLE_APPEND : TABLE_FINISH;
+            if (candidate_expander) begin
+              table_state <= TABLE_APPEND;
+            end else begin
+              table_state <= TABLE_FINISH;
+            end
           end
         end
 
@@ -1267,7 +1292,11 @@ module discovery #(
           if (table_done) begin
             walk_done_event <= 1'b1;
             start_pending   <= 1'b0;
-            phase           <= (start_pending || start_event) ? PHASE_STOP : PHASE_IDLE;
+            if (start_pending || start_event) begin
+              phase <= PHASE_STOP;
+            end else begin
+              phase <= PHASE_IDLE;
+            end
           end
         end
 

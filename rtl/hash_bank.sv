@@ -215,8 +215,10 @@ module hash_bank (
     filled_s3 <= filled_s2;
     key_s2    <= lookup_addr[59:0];
     key_s3    <= key_s2;
-    index_s2  <= lookup_index;
-    index_s3  <= index_s2;
+    for (int k = 0; k < WAYS; k++) begin
+      index_s2[k] <= lookup_index[k];
+      index_s3[k] <= index_s2[k];
+    end
   end
 
   // S3 COMPARE WITH FORWARDING
@@ -338,7 +340,11 @@ module hash_bank (
           pend_index  <= maint_index[decide_way];
           pend_entry  <= decide_entry;
           refused     <= !maint_delete && !decide_write;
-          maint_state <= decide_write ? MAINT_WRITE : MAINT_DONE;
+          if (decide_write) begin
+            maint_state <= MAINT_WRITE;
+          end else begin
+            maint_state <= MAINT_DONE;
+          end
         end
         MAINT_WRITE: begin
           refused <= 1'b0;

@@ -112,8 +112,8 @@ module route_store (
         if (spi_go) begin
           ch_addr[c] <= {spi_phy[0], spi_index};
           if (spi_phy[2] == 1'(c)) begin
-            ch_men[c][spi_phy[1]] <= 1'b1;
-            ch_ren[c]             <= 1'b1;
+            ch_men[c] <= 2'b01 << spi_phy[1];
+            ch_ren[c] <= 1'b1;
           end
         end else if (rs_req) begin
           ch_addr[c] <= rs_addr;
