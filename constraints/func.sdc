@@ -37,10 +37,10 @@ set_timing_derate -late 1.05
 # Functional mode: the test muxes pass the functional clocks and resets
 set_case_analysis 0 [get_ports test_mode]
 
-# Scan enable is held low for sign-off, but the flow leaves it free so that the shift paths get hold repair
-if {[info exists ::scan_enable_free]} {
-  set_input_delay -clock core_clk 0.0 [get_ports scan_en]
-} else {
+# Scan enable is held low for sign-off, but the flow leaves it free so that the shift paths get hold
+# repair. It then has no input delay: it is held at 1 in shift mode as well, so no path from the port
+# itself is timed in either mode, and a functional budget on it would only send repair after it.
+if {![info exists ::scan_enable_free]} {
   set_case_analysis 0 [get_ports scan_en]
 }
 

@@ -65,6 +65,7 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PROJECT_FLOW_DIR = $(FLOW_DIR)
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/channel_regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 

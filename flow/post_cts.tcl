@@ -3,6 +3,7 @@
 set ::clock_tree_built 1
 read_sdc $::env(CARDAMOM_SDC)
 estimate_parasitics -placement
+source [file join $::env(PROJECT_FLOW_DIR) sram_clock_tap.tcl]
 repair_timing_helper
 detailed_placement
 check_placement -verbose
