@@ -100,3 +100,4 @@ clean-flow:
 	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects
 
 include mk/checks.mk
+include mk/layout_checks.mk
