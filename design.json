@@ -67,7 +67,7 @@
       "+test=discovery +seed=2",
       "+test=broadcast +seed=3",
       "+test=resets +seed=4",
-      "+test=resets +seed=5",
+      "+test=capture +seed=13",
       "+test=registers +seed=6",
       "+test=hash +seed=7",
       "+test=smp +seed=8",

@@ -190,7 +190,8 @@ module cardamom_tb;
   // rising edge that samples them, so that no launch races the capture.
   bit           capture_mode;
   bit           west_clock_stop;
-  bit           capture_tags [int];
+  bit           capture_held;                  // a decision beat was on the bus at the last sample
+  logic [15:0]  capture_beat;
   wire          west_drive_clk;
 
   assign west_drive_clk = capture_mode ? !core_clk : west_clk;
@@ -199,7 +200,10 @@ module cardamom_tb;
     core_clk = 1'b0;
     west_clk = 1'b0;
     rst_n = 1'b1;
-    test_mode = 1'b0;
+
+    // The capture run holds test_mode high from time zero, so that no clock mux select moves
+    // while its clocks run.
+    test_mode = $test$plusargs("test=capture");
     scan_en = 1'b0;
     monitor_enable = 1'b0;
     table_lock = 1'b0;
@@ -232,8 +236,10 @@ module cardamom_tb;
     moved_drive = '0;
     move_to_seen_early = 1'b0;
     hold_answers = 1'b0;
-    capture_mode = 1'b0;
-    west_clock_stop = 1'b0;
+    capture_mode = test_mode;
+    west_clock_stop = test_mode;
+    capture_held = 1'b0;
+    capture_beat = '0;
     for (int s = 0; s < 8; s++) begin
       slot_last[s] = null;
       slot_timeout[s] = 0;
@@ -277,16 +283,24 @@ module cardamom_tb;
     end
   end
 
-  // A capture-mode beat may last several cycles, so each tag is taken once. Sampling a quarter period
-  // after the rising edge keeps clear of both core_clk edges.
+  // A capture-mode beat may last several cycles, so a decision is taken when the beat on the bus
+  // changes or follows an idle sample. Consecutive decisions carry different tags, and a beat sent
+  // again after an idle sample counts as a second decision. Sampling a quarter period after the
+  // rising edge keeps clear of both core_clk edges.
   initial begin
     forever begin
       @(posedge core_clk);
       if (capture_mode) begin
         #(period_ns / 4.0);
-        if (east_valid === 1'b1 && east_last === 1'b1 && east_data[15] === 1'b0 && !capture_tags.exists(int'(east_data[7:0]))) begin
-          capture_tags[int'(east_data[7:0])] = 1'b1;
-          board.decision(east_data, $realtime);
+        if (east_valid === 1'b1 && east_last === 1'b1 && east_data[15] === 1'b0) begin
+          if (!capture_held || east_data !== capture_beat)
+            board.decision(east_data, $realtime);
+          capture_held = 1'b1;
+          capture_beat = east_data;
+        end else begin
+          if (east_valid !== 1'b0)
+            board.fail($sformatf("east bus in capture mode with valid %b last %b data %h", east_valid, east_last, east_data));
+          capture_held = 1'b0;
         end
       end
     end
@@ -2291,7 +2305,7 @@ module cardamom_tb;
       board.walk_commit();
       own_address = '0;
       rst_n = 1'b1;
-      capture_tags.delete();
+      capture_held = 1'b0;
       board.latency_free = 1'b1;
       capture_mode = 1'b1;
       repeat (700)
@@ -2324,6 +2338,157 @@ module cardamom_tb;
         board.fail("OPEN in capture mode to the drive on phy 10 not routed direct");
       if (!board.last_code.exists(64'd0) || board.last_code[64'd0] != RESULT_DIRECT * 32 + OWN_TARGET)
         board.fail("OPEN in capture mode to the own address not routed to phy 31");
+    endtask
+
+    // CAPTURE MODE FROM POWER-UP
+    // test_mode is high from time zero and west_clk never runs. Every reset comes from rst_n, and SPI
+    // is not used, so the registers keep their chip-reset values (own address 0, no subtractive phy).
+    task run_capture_power_up();
+      int          offered_before;
+      int          answered_before;
+      logic [63:0] before_reset [8];
+      note("capture mode from power-up: west_clk stopped, west bus and east bus on core_clk");
+      board.latency_free = 1'b1;
+      rst_n = 1'b1;
+      #2ns;
+      capture_reset();
+
+      // direct phys, table-routing phys and an expander on a direct phy
+      capture_phys();
+      capture_traffic(160, 1'b1);
+      capture_checks();
+
+      // chip reset in mid-traffic, after which no phy is attached
+      note("chip reset in capture mode under full-rate OPENs");
+      for (int k = 0; k < 8; k++)
+        before_reset[k] = phy_address[8 + 2 * k];
+      fork
+        capture_traffic(40, 1'b0);
+        begin
+          repeat (60 + $urandom % 40)
+            @(posedge core_clk);
+          capture_reset();
+        end
+      join
+      offered_before = board.offered;
+      answered_before = board.answered;
+      for (int k = 0; k < 8; k++)
+        send_open(before_reset[k], 3);
+      send_open(64'd0, 4);
+      capture_idle();
+      for (int k = 0; k < 8; k++)
+        if (!board.last_code.exists(before_reset[k]) || board.last_code[before_reset[k]] != RESULT_REJECT * 32)
+          board.fail($sformatf("OPEN in capture mode to %h, attached before the reset, not rejected", before_reset[k]));
+      if (board.answered - answered_before != board.offered - offered_before)
+        board.fail($sformatf("%0d of %0d OPENs answered in capture mode after the reset",
+                             board.answered - answered_before, board.offered - offered_before));
+
+      // phys announced again after the reset
+      capture_phys();
+      capture_traffic(160, 1'b1);
+      capture_checks();
+      note($sformatf("capture mode: %0d OPENs offered, %0d decisions", board.offered, board.answered));
+      if (board.answered < 300)
+        board.fail($sformatf("only %0d decisions in capture mode", board.answered));
+    endtask
+
+    // The reset is released on a falling edge, away from the core_clk edge that the registers use.
+    task capture_reset();
+      board.reset_begins($realtime, 20);
+      board.level_now = LEVEL_OPTIONAL;
+      rst_n = 1'b0;
+      #10ns;
+      board.level_now = LEVEL_FORBIDDEN;
+      #(400.0 + ($urandom % 50));
+      west.flush_opens();
+      while (!west.idle())
+        @(posedge core_clk);
+      board.reset_registers();
+      board.clear_attach(0);
+      tables.clear();
+      board.tables_cleared();
+      board.walk_commit();
+      own_address = '0;
+      for (int p = 0; p < PHYS; p++) begin
+        phy_link[p] = 1'b0;
+        phy_device[p] = DEVICE_NONE;
+        phy_address[p] = '0;
+      end
+      repeat (4)
+        @(posedge core_clk);
+      @(negedge core_clk);
+      rst_n = 1'b1;
+      board.level_now = LEVEL_OPTIONAL;
+      repeat (700)
+        @(posedge core_clk);
+      board.level_now = LEVEL_MANDATORY;
+    endtask
+
+    task capture_idle();
+      while (!west.idle())
+        @(posedge core_clk);
+      repeat (200)
+        @(posedge core_clk);
+      if (board.mandatory_pending() > 0)
+        board.fail($sformatf("%0d OPENs in capture mode without a decision", board.mandatory_pending()));
+      board.drop_unanswered();
+    endtask
+
+    task capture_phys();
+      for (int p = 0; p < PHYS; p++) begin
+        if (p == 14)
+          set_phy(p, 1'b1, DEVICE_EXPANDER, new_address());
+        else if (p >= 8 || p == 2 || p == 5)
+          set_phy(p, $urandom % 8 != 0, DEVICE_END, new_address());
+      end
+      while (!west.idle())
+        @(posedge core_clk);
+      repeat (40)
+        @(posedge core_clk);
+    endtask
+
+    // OPENs at the full west rate, with phy changes among them when asked
+    task capture_traffic(int count, bit changes);
+      int phy;
+      for (int k = 0; k < count && (changes || rst_n); k++) begin
+        if (changes && k % 20 == 10) begin
+          phy = 8 + int'($urandom % 16);
+          case ($urandom % 4)
+            0: set_phy(phy, 1'b1, DEVICE_END, new_address());
+            1: set_phy(phy, 1'b0, DEVICE_END, phy_address[phy]);
+            2: set_phy(phy, 1'b1, 3, new_address());
+            default: set_phy(2, 1'b1, DEVICE_END, phy_address[phy]);
+          endcase
+        end
+        send_open(pick_destination(), int'($urandom % PHYS), k % 4 == 0 ? int'($urandom % 3) : 0);
+        while (west.open_backlog() > 2)
+          @(posedge core_clk);
+      end
+      if (changes)
+        capture_idle();
+    endtask
+
+    // lowest phy on a shared address, the own address and a phy event on a table-routing phy
+    task capture_checks();
+      logic [63:0] shared;
+      shared = new_address();
+      set_phy(2, 1'b0, DEVICE_END, new_address());
+      set_phy(17, 1'b1, DEVICE_END, shared);
+      set_phy(12, 1'b1, DEVICE_END, shared);
+      set_phy(5, 1'b1, DEVICE_END, phy_address[20]);
+      repeat (30)
+        @(posedge core_clk);
+      send_open(shared, 9);
+      send_open(64'd0, 5);
+      send_open(phy_address[20], 21);
+      send_open({4'h5, 28'($urandom), $urandom}, 6);
+      capture_idle();
+      if (!board.last_code.exists(shared) || board.last_code[shared] != RESULT_DIRECT * 32 + 12)
+        board.fail("OPEN in capture mode to the address on phys 12 and 17 not routed to phy 12");
+      if (!board.last_code.exists(64'd0) || board.last_code[64'd0] != RESULT_DIRECT * 32 + OWN_TARGET)
+        board.fail("OPEN in capture mode to the own address not routed to phy 31");
+      if (!board.last_code.exists(phy_address[20]) || board.last_code[phy_address[20]] != RESULT_DIRECT * 32 + 5)
+        board.fail("OPEN in capture mode to the address on phys 5 and 20 not routed to phy 5");
     endtask
 
     // ONE-BEAT BURSTS DURING A SWEEP, LOOKUPS WITH SPI READS AND INSERTS
@@ -2436,6 +2601,7 @@ module cardamom_tb;
       "stress":    control.run_stress();
       "exchange":  control.run_exchange();
       "fill":      control.run_fill();
+      "capture":   control.run_capture_power_up();
       default:     board.fail($sformatf("unknown test %s", test_name));
     endcase
     control.drain();
