@@ -101,3 +101,4 @@ clean-flow:
 
 include mk/checks.mk
 include mk/layout_checks.mk
+include mk/gds.mk
