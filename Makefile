@@ -76,13 +76,25 @@ check-floorplan-fault:
 # its checks and the early sign-off. Placement then goes on to legal positions, where the floorplan
 # targets are judged, since the halos hold only once cells are legalized.
 test:
-	signoff run signoff/cardamom.toml --only lock,design,bench,mutants -j $(THREADS) --out $(TEST_OUT)/function
+	signoff run signoff/cardamom.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(TEST_OUT)/function
 	$(MAKE) ci THREADS=$(THREADS)
 	$(ORFS) place
 	$(MAKE) check-floorplan check-floorplan-fault CHECK_ODB=$(RESULTS)/3_place.odb THREADS=$(THREADS)
 
+# The full sign-off from the routed design: the finished GDS, every check of signoff in both modes,
+# then the project's own checks and their fault targets, which run whatever the verdict was
+OWN_CHECKS := check-floorplan check-floorplan-fault check-scan check-scan-fault check-reset-x \
+  check-reset-x-fault check-utilization check-utilization-fault check-insertion check-insertion-fault \
+  check-current check-current-fault check-latency check-latency-fault
+
 signoff: final
-	signoff run signoff/cardamom.toml
+	$(MAKE) gds-final FLOW_VARIANT=base
+	signoff run signoff/cardamom.toml -j $(THREADS) > build/signoff.log 2>&1; status=$$?; \
+	  tail -1 build/signoff.log; \
+	  $(MAKE) -k $(OWN_CHECKS) CHECK_ODB=$(RESULTS)/6_final.odb SCAN_ODB=$(RESULTS)/6_final.odb \
+	    ODB=$(RESULTS)/6_final.odb THREADS=$(THREADS) > build/own_checks.log 2>&1; own=$$?; \
+	  grep -E "^(PASS|FAIL|OPEN)|PASS$$|FAIL:" build/own_checks.log; \
+	  test $$status -eq 0 -a $$own -eq 0
 
 # OTHER
 

@@ -106,3 +106,13 @@ set_false_path -hold -from [get_clocks spi_clk] -to [get_clocks core_clk]
 # Register data is loaded into the shift register only after the acknowledge toggle is synchronized
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_clk]
+
+# LINK AND SPI CROSSINGS
+
+# No functional path joins the two clocks. The scan chains pass between them through lockup latches,
+# which scan_en at 0 leaves unused, but the timer still checks the scan inputs, so they are bounded
+# like the other crossings.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks spi_clk]
+set_false_path -hold -from [get_clocks link_clk] -to [get_clocks spi_clk]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks spi_clk] -to [get_clocks link_clk]
+set_false_path -hold -from [get_clocks spi_clk] -to [get_clocks link_clk]

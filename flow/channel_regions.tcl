@@ -92,9 +92,11 @@ foreach inst $macros {
   }
 }
 
-# LOGIC FED ONLY FROM ONE CHANNEL
-# A gate whose every input comes from one channel's macros or fenced cells joins that channel. This
-# keeps a bank's read-data reduction (the BIST compare) beside its macros, behind a 6.4 ns read.
+# LOGIC FED MAINLY FROM ONE CHANNEL
+# A gate joins a channel when at least half of its inputs come from that channel's macros or fenced
+# cells and none from another channel, and a register when its data input does. This keeps the read
+# data's first logic (tag compare, BIST compare) beside the macros, so that a few results leave the
+# channel in place of the read words. A fence stops growing at 60% of its area.
 
 proc source_region {net} {
   if {$net eq "NULL"} { return "NULL" }
@@ -109,27 +111,48 @@ proc source_region {net} {
   return "NULL"
 }
 
+proc cell_area {inst} {
+  set master [$inst getMaster]
+  return [expr {double([$master getWidth]) * [$master getHeight]}]
+}
+
+array set used {}
+array set room {}
+foreach region [$block getRegions] {
+  set used($region) 0.0
+  foreach inst [$region getRegionInsts] { set used($region) [expr {$used($region) + [cell_area $inst]}] }
+  set box [lindex [$region getBoundaries] 0]
+  set room($region) [expr {0.6 * double([$box getDX]) * [$box getDY]}]
+}
+
 set grown 0
-for {set pass 0} {$pass < 16} {incr pass} {
+for {set pass 0} {$pass < 24} {incr pass} {
   set added 0
   foreach inst [$block getInsts] {
     if {[$inst getRegion] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
-    if {[[$inst getMaster] isSequential]} continue
+    set sequential [[$inst getMaster] isSequential]
     set region ""
     set inputs 0
+    set inside 0
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal]} continue
+      if {$sequential && [[$iterm getMTerm] getName] ne "D"} continue
       set from [source_region [$iterm getNet]]
       if {$from eq "CONST"} continue
-      if {$from eq "NULL" || ($region ne "" && $from ne $region)} { set region "NULL"; break }
-      set region $from
       incr inputs
+      if {$from eq "NULL"} continue
+      if {$region ne "" && $from ne $region} { set region "NULL"; break }
+      set region $from
+      incr inside
     }
-    if {$inputs == 0 || $region in {"" "NULL"}} continue
+    if {$inputs == 0 || $region in {"" "NULL"} || 2 * $inside < $inputs} continue
+    set area [cell_area $inst]
+    if {$used($region) + $area > $room($region)} continue
     $region addInst $inst
+    set used($region) [expr {$used($region) + $area}]
     incr added
   }
   incr grown $added
   if {$added == 0} break
 }
-utl::info FLW 960 "[llength [$block getRegions]] channel fences hold [expr {$fenced + $grown}] cells ($grown fed from one channel only); $shared macro nets reach two channels"
+utl::info FLW 960 "[llength [$block getRegions]] channel fences hold [expr {$fenced + $grown}] cells ($grown fed mainly from one channel); $shared macro nets reach two channels"

@@ -4,7 +4,7 @@ design = "design.json"
 [files]
 synth = "build/flow/results/ihp-sg13g2/cardamom/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/cardamom/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/cardamom/base/6_final.gds"
+gds = "build/gds/base/6_final_filled.gds"
 
 # CORNERS
 # The kit's corners, with the pad cells' own Liberty beside the standard cells
