@@ -14,7 +14,7 @@ SRAM_VIEWS := $(foreach cell,$(SRAM_CELLS),$(foreach corner,slow_1p08V_125C fast
 
 TEST_OUT ?= build/ci
 
-.PHONY: test all synth floorplan place cts route final signoff ci model picture clean-flow check-floorplan check-floorplan-fault
+.PHONY: test all synth floorplan place cts route final signoff ci model picture congestion clean-flow check-floorplan check-floorplan-fault
 
 all: final
 
@@ -107,6 +107,12 @@ PICTURE_PNG ?= $(REPORTS)/layout.png
 picture:
 	PICTURE_ODB=$(PICTURE_ODB) PICTURE_BOXES=$(PICTURE_PNG:.png=.boxes) openroad -exit -no_init flow/picture.tcl
 	$(PYTHON_EXE) flow/picture.py $(PICTURE_PNG:.png=.boxes) $(PICTURE_PNG)
+
+# Global-route overflow by region, drawn over the layout's boxes (horizontal left, vertical right)
+CONGESTION_RPT ?= $(REPORTS)/congestion.rpt
+
+congestion: picture
+	$(PYTHON_EXE) flow/congestion.py $(CONGESTION_RPT) $(PICTURE_PNG:.png=.boxes) $(dir $(PICTURE_PNG))congestion.png
 
 clean-flow:
 	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects

@@ -370,7 +370,7 @@ The west inputs carry an input delay of 4.5 ns max and 1.0 ns min against ``west
 Verification
 ------------
 
-The self-checking top-level testbench is written from this specification and the interface note, independently of the RTL. It checks every decision and, after each walk, the route tables and hash ways read over SPI, against a reference model of the lookup, the walk and the sweep. Neighbour models stand in for the link layer and the connection manager, with a topology of expanders and drives on both wide ports. The bench has twelve runs, and all of them pass on the RTL of commit d61dc8a.
+The self-checking top-level testbench is written from this specification and the interface note, independently of the RTL. It checks every decision and, after each walk, the route tables and hash ways read over SPI, against a reference model of the lookup, the walk and the sweep. Neighbour models stand in for the link layer and the connection manager, with a topology of expanders and drives on both wide ports. The bench has twelve runs, and all of them pass on the RTL of commit e6a3888.
 
 ============= ===================================================================================
 Run           Main cases
@@ -378,7 +378,8 @@ Run           Main cases
 workload      one OPEN every five link cycles with SPI reads and two walks beside them
 discovery     second-level expander, drives moved, replaced and removed, phy events as walk starts
 broadcast     BROADCASTs during a walk, core reset between walks
-resets        each reset alone and all together in mid-traffic, at offsets across an OPEN (seeds 4 and 5)
+resets        each reset alone and all together in mid-traffic, at offsets across an OPEN
+capture       capture mode (``test_mode`` high from reset): OPENs at full rate, phy changes, a chip reset in traffic
 registers     reset values, access types, interrupt causes, table reads during inserts, BIST
 hash          about 485 addresses and one full set of four ways with a refused fifth
 smp           short, long, error, late and stale responses, timeouts, failed function results

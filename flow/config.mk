@@ -89,10 +89,12 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
 # The placement still overflows between the hash channels (run r08), so global routing is allowed to
-# finish congested, repair there is left to the tree stage's, and the router stops after 12 passes.
-export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
+# finish congested, repair there is left to the tree stage's, the router stops after 12 passes, and
+# antennas are repaired at global route only, with no second detailed route.
+export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 5 -congestion_report_iter_step 5 -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION = 12
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # FINISH
 # Decap cells break M1.b next to some cells, so rows are filled with plain fill only.

@@ -15,6 +15,8 @@ layers = {kind: layout.layer(number, 0, kind) for number, kind in enumerate(colo
 with open(boxes_file) as handle:
     for line in handle:
         kind, *corners = line.split()
+        if kind not in layers:
+            continue
         shapes = top.shapes(layers[kind])
         box = db.Box(*map(int, corners))
         if kind == "die":

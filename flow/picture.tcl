@@ -4,6 +4,8 @@ set block [ord::get_db_block]
 set out [open $::env(PICTURE_BOXES) w]
 set die [$block getDieArea]
 puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+set core [$block getCoreArea]
+puts $out "core [$core xMin] [$core yMin] [$core xMax] [$core yMax]"
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell [$master getName]

@@ -3,3 +3,20 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.30
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+
+# CLOCK WIRES
+# The router drops the tree's non-default rules one batch at a time when the design is congested,
+# and restarts its passes after each batch, so they are taken off here.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+}
+
+# The flow's incremental route after power recovery does not allow congestion, so while the
+# design still overflows it is given the same permission as the first route.
+if {[info commands ::cardamom_global_route] eq ""} {
+  rename ::global_route ::cardamom_global_route
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} { lappend args -allow_congestion }
+    return [uplevel 1 [list ::cardamom_global_route {*}$args]]
+  }
+}

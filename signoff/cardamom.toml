@@ -1,6 +1,9 @@
 include = "signoff/cardamom.limits.toml"
 design = "design.json"
 
+# A 2.1 x 2.9 mm die with 36,000 cells: every tool gets three times its usual time-out
+patience = 3
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/cardamom/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/cardamom/base/6_final.odb"
@@ -66,6 +69,11 @@ reason = "The SRAM views give A_DOUT a max_capacitance of 6.4e-14 pF, a farad fi
 hold = { scan_en = 0 }
 stage = "layout"
 reason = "Scan flops, the four chains and their lockup latches are added in the flow after synthesis. The chains reuse west_data[3:0] and east_data[3:0], so no port is added."
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Lockup latches (sg13g2_dllrq_1, reset tied off) that the flow's scan stitcher puts where a chain passes from one clock to another. They hold the last bit of a domain for half a shift period and are transparent only in shift mode."
 
 # CROSSINGS
 
