@@ -109,10 +109,8 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_clk]
 
 # LINK AND SPI CROSSINGS
 
-# No functional path joins the two clocks. The scan chains pass between them through lockup latches,
-# which scan_en at 0 leaves unused, but the timer still checks the scan inputs, so they are bounded
-# like the other crossings.
+# No functional path joins the two clocks. A scan chain passes from the link registers into the SPI
+# shift register through a lockup latch, which scan_en at 0 leaves unused, but the timer still checks
+# the scan input, so that hop is bounded like the other crossings.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks spi_clk]
 set_false_path -hold -from [get_clocks link_clk] -to [get_clocks spi_clk]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks spi_clk] -to [get_clocks link_clk]
-set_false_path -hold -from [get_clocks spi_clk] -to [get_clocks link_clk]

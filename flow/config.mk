@@ -89,11 +89,12 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
 # The placement still overflows between the hash channels (run r08), so global routing is allowed to
-# finish congested, repair there is left to the tree stage's, the router stops after 12 passes, and
-# antennas are repaired at global route only, with no second detailed route.
+# finish congested, repair there is left to the tree stage's, the router stops after 4 passes, and
+# antennas are not repaired: the incremental route after the diodes did not end in 17 minutes.
 export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 5 -congestion_report_iter_step 5 -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 12
+export DETAILED_ROUTE_END_ITERATION = 4
+export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # FINISH

@@ -1,0 +1,43 @@
+r08: first full pass to a finished GDS and the first full sign-off run
+======================================================================
+
+Every stage from synthesis on the RTL of commit bfe1cf0 (its netlist is the same as r05's, bit for bit) with the flow of commit a976f09: channel fences grown over the read logic that is fed mainly from one channel, Metal2 and Metal4 closed over the macros, the SRAM clock taps, a tree buffer every 200 um, Metal3 reserve 0.3 at global route, then ORFS's finish, the seal ring and fill (``make gds-final``) and ``signoff run signoff/cardamom.toml`` in both modes at all three corners. Placement and the tree ran on eight threads, the detailed route on fourteen.
+
+.. image:: r08/layout.png
+   :width: 300
+
+.. image:: r08/congestion.png
+   :width: 600
+
+The congestion map is the global route's final report: horizontal overflow on the left, vertical on the right.
+
+Cause
+-----
+
+Global routing ended with 18,581 overflow (9,866 with ten passes and the clock wires' double spacing kept, before their rules were taken off). Nearly half is vertical over the two hash macros that lie between the two hash channels, and a quarter in the west strip beside them:
+
+.. code-block:: text
+
+   region                            H overflow  V overflow  share
+   over macros                             1342        6493  47.3%
+   west strip                                 1        4579  27.6%
+   pad ring                                 452        2076  15.3%
+   east strip                                 0        1169   7.1%
+
+About 750 nets have pins in two channels: the hash index, key and write data that reach both hash pairs, the route-store write data and address shared by both route-store pairs, and the BIST controls. Only Metal5 crosses a macro, and it runs east to west, so each of those nets must leave its channel sideways and climb in a strip. The global router does not find those detours in its passes and leaves the nets over the macros, and the west strip at the height of the hash channels, where the lookup front end sits, has no room for them. A trial that gave each such net a buffer at the mouth of every channel it reaches (913 buffers) made the overflow worse (11,748 against 9,866 at ten passes), since it packed the mouths.
+
+The detailed router was stopped after five passes with 11,222 violations (48,416 after the first). The long detours it made are what fails setup: the worst path drives 0.9 pF from a two-strength buffer into an XNOR with a 3.4 ns slew. No repair ran after routing.
+
+Figures
+-------
+
+@@FIGURES@@
+
+Fix for the next run
+--------------------
+
+- Give the column vertical room at the hash group: either a channel between hash pairs wide enough for the shared nets to turn in the halo rows, or duplicated index, key and write-data registers per pair (an RTL change with its own test) so that each pair's nets start at its own mouth.
+- Spread the west strip's lookup front end along the strip, away from the hash channels' west mouths.
+- Repair on routed parasitics as a scripted ECO stage once the overflow is gone, and route antennas again with repair.
+
+Not run or not judged in this run: the antenna repair (the incremental route after the first diodes did not end in 17 minutes, so it was left out), the router's later passes, and repair after routing.
