@@ -391,7 +391,7 @@ fill          OPENs at full rate across the zero fill after chip and core resets
 
 - The workload run prints ``FIGURE lookup_link_cycles`` (target 5.0) and ``FIGURE latency_core_cycles`` (target 13). Its activity gives the power for the IR analysis.
 - ``make model`` runs the two Murphi models with rumur outside CI, and six counterexample runs. Each of those turns one design choice off and passes only when rumur finds an error, which shows that the choice is needed. Every counterexample is also a bench case, except that the bench does not step a lookup through each offset from an insert's read (Cardamom-ERT design review, case R14).
-- Sign-off is the installed ``signoff`` command on the single level ``cardamom``, configured in ``signoff/`` with the specification's limits. CI runs the lock, design and bench groups and the early check. Our own scripts cover the scan shift simulation through all four chains, a four-state reset simulation, pad-to-pad latency, utilization, core clock insertion delay, the east and west skews and current density.
+- Sign-off is the installed ``signoff`` command on the single level ``cardamom``, configured in ``signoff/`` with the specification's limits. CI runs the lock, design, bench, coverage and mutants checks and the early check. Our own scripts cover the scan shift simulation through all four chains, a four-state reset simulation of the RTL, pad-to-pad latency, utilization, core clock insertion delay and current density. The port skews of the east and west buses are judged by sign-off's clock checks.
 
 Models
 ~~~~~~
@@ -428,11 +428,11 @@ Figure                         Target                    Measured (run)
 ============================== ========================= ===============================================
 Lookup rate                    5.0 link cycles           5.000 (workload run)
 Latency, RTL                   13 core cycles            11.17 (workload run)
-Latency, pad to pad            13 core cycles            not yet run (est. 12.03)
-Utilization                    54%                       43.1% after placement, before the tree (r01)
-Worst setup slack              0 ns                      -6.0 ns, ideal clocks, after placement (r01)
-Core clock insertion delay     3.5 ns                    not yet run
-Static IR drop                 3% per rail               not yet run
+Latency, pad to pad            13 core cycles            12.01 (r08, extracted, slow corner)
+Utilization                    54%                       51.0% after the tree and repair (r08)
+Worst setup slack              0 ns                      -7.71 ns, extracted, slow corner (r08)
+Core clock insertion delay     3.5 ns                    4.50 ns extracted, 3.53 ns at placement (r08)
+Static IR drop                 3% per rail               0.21% VDD, 0.16% VSS (r08)
 ============================== ========================= ===============================================
 
-The bench figures are from the RTL of commit d61dc8a. The flow has reached placement (run r01). Not yet run: clock tree, routing, sign-off timing, IR drop, DRC and LVS, gate-level bench runs, the scan shift and four-state reset simulations, and the pad-to-pad latency script.
+The bench figures are from the RTL of commit e6a3888. Run r08 took the design through routing to a finished GDS, but the placement still overflows at global route (18,581) and the detailed router was stopped with 11,222 violations, so its timing figures come from detoured wires. RTL freeze is not declared, and the outline stays as planned until it is.
