@@ -38,9 +38,14 @@ set_timing_derate -late 1.05
 set_case_analysis 0 [get_ports test_mode]
 
 # Scan enable is held low for sign-off, but the flow leaves it free so that the shift paths get hold
-# repair. It then has no input delay: it is held at 1 in shift mode as well, so no path from the port
-# itself is timed in either mode, and a functional budget on it would only send repair after it.
-if {![info exists ::scan_enable_free]} {
+# repair. It is held at 1 in shift mode as well, so no path from the port itself is timed in either
+# sign-off mode. In the flow its paths are bounded to one scan period, which keeps them constrained
+# without sending repair after a functional budget that they never have.
+if {[info exists ::scan_enable_free]} {
+  set_input_delay -clock core_clk 0.0 [get_ports scan_en]
+  set_max_delay 40.0 -ignore_clock_latency -from [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
+} else {
   set_case_analysis 0 [get_ports scan_en]
 }
 

@@ -40,4 +40,6 @@ Fix for the next run
 - Spread the west strip's lookup front end along the strip, away from the hash channels' west mouths.
 - Repair on routed parasitics as a scripted ECO stage once the overflow is gone, and route antennas again with repair.
 
+After this run the flow's bound on ``scan_en`` came back (commit after 605d110): with no input delay at all, its 6,810 scan-enable pins were unconstrained endpoints, which the landing test's constraint check rejects (``CI FAIL: unconstrained endpoint``). The bound is one scan period, so it does not drive repair. r08 itself was built without it.
+
 Not run or not judged in this run: the antenna repair (the incremental route after the first diodes did not end in 17 minutes, so it was left out), the router's later passes, and repair after routing.
