@@ -31,7 +31,46 @@ The detailed router was stopped after five passes with 11,222 violations (48,416
 Figures
 -------
 
-@@FIGURES@@
+Sign-off, both modes, all three corners (``signoff run signoff/cardamom.toml``, with the open items of commit 605d110 not yet listed):
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed
+           fail nets: 426 nets break an antenna rule
+   FAIL  electrical   1 of 19 items passed
+           fail slew/func/slow_1p08V_125C: 1707 pins over
+           fail capacitance/func/slow_1p08V_125C: 438 pins over
+   FAIL  slack        26 of 36 items passed
+           fail setup/func/slow_1p08V_125C: -7.7136 ns (at least 0), 590 of 15227 endpoints miss
+           fail hold/func/slow_1p08V_125C: -0.31834 ns (at least 0), 28 of 15120 endpoints miss
+   FAIL  clocks       10 of 13 items passed
+           fail port_skew/func/slow_1p08V_125C/link_clk: 0.65352 ns (at most 0.5)
+   FAIL  exceptions   2 of 3 items passed
+   FAIL  gatesim      22 of 24 items passed
+           fail synth/test=capture,seed=13: fails from seed1, seed2, seed3, ones
+   FAIL  routing      2 of 16 items passed
+   FAIL  lvs          25 of 26 items passed
+           fail shorts: 23 shorts
+   PASS  lock design size structure placement bench crossings equiv parasitics grid corners
+         coverage macros sdc constrained power ir rtl mutants
+
+@@DRC@@
+
+=============================================== ==================== ====================
+Figure                                          r07 (tree, placed)   r08 (routed)
+=============================================== ==================== ====================
+Global-route overflow                                                18,581
+Router violations after the last pass                                11,222
+Worst setup, slow corner (ns)                   -0.06 (core_clk)     -7.71
+Worst hold (ns)                                                      -0.32
+Static IR drop, VDD and VSS                                          0.21% and 0.16%
+Core clock insertion, latest register (ns)      3.53 (200 um trial)  4.50 extracted
+Utilization of the free core area                                    51.0%
+Pad-to-pad latency (core cycles)                                     12.01
+Grid current against the DC limit                                    0.31
+=============================================== ==================== ====================
+
+The exceptions miss was the SPI-to-link bound, which matches no path; with it removed the check passes (3 of 3, a separate ``--only exceptions`` run). The capture run fails at gate level from random and all-ones starts, while it passes on the RTL: an open item, not yet explained. The own checks on the routed database: ``check-reset-x`` passes, ``check-scan`` shifts chains 1 to 3 at their lengths and chain 0 two clocks long (an open item), ``check-utilization`` 51.0%, ``check-insertion`` 4.50 ns, ``check-current`` 0.31 of the limit, ``check-latency`` 12.01 cycles.
 
 Fix for the next run
 --------------------
