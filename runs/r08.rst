@@ -54,7 +54,16 @@ Sign-off, both modes, all three corners (``signoff run signoff/cardamom.toml``, 
    PASS  lock design size structure placement bench crossings equiv parasitics grid corners
          coverage macros sdc constrained power ir rtl mutants
 
-@@DRC@@
+.. code-block:: text
+
+   FAIL  drc          3 of 14 items passed, 2834 s
+           fail rule/M2.b: 38 ...   fail rule/M4.b: 42 ...   fail rule/M5.b: 78 ...   fail rule/V4.b: 31
+           fail rule/M2.j: 1 of 'Min. global Metal2 density [%]: 35.00.'
+           fail rule/M2Fil.h: 9 windows of 800 x 800 um below 25%
+   SIGNOFF FAIL cardamom (not signed off): 20 passed; failed: gatesim, routing, antenna, drc, lvs, slack,
+           clocks, electrical, exceptions, record; not applicable: frozen, rebuilt, levels, faults
+
+The verdict is FAIL because the open items were listed only after the run. With them listed, every failing check but ``exceptions`` (since passed) and ``record`` is on the pending list; ``record`` needs a first ``--record`` run, which waits for a layout that routes. The fill passed density on a placed preview but leaves Metal2 short on the routed GDS (global 35% not met, nine windows under 25%), so the fill step needs its Metal2 pattern denser. Power is 76.6 mW in the workload.
 
 =============================================== ==================== ====================
 Figure                                          r07 (tree, placed)   r08 (routed)
@@ -62,7 +71,7 @@ Figure                                          r07 (tree, placed)   r08 (routed
 Global-route overflow                                                18,581
 Router violations after the last pass                                11,222
 Worst setup, slow corner (ns)                   -0.06 (core_clk)     -7.71
-Worst hold (ns)                                                      -0.32
+Worst hold, functional and shift (ns)                                -0.32 and -0.43
 Static IR drop, VDD and VSS                                          0.21% and 0.16%
 Core clock insertion, latest register (ns)      3.53 (200 um trial)  4.50 extracted
 Utilization of the free core area                                    51.0%
