@@ -87,9 +87,12 @@ OWN_CHECKS := check-floorplan check-floorplan-fault check-scan check-scan-fault 
   check-reset-x-fault check-utilization check-utilization-fault check-insertion check-insertion-fault \
   check-current check-current-fault check-latency check-latency-fault
 
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
+
 signoff: final
 	$(MAKE) gds-final FLOW_VARIANT=base
-	signoff run signoff/cardamom.toml -j $(THREADS) > build/signoff.log 2>&1; status=$$?; \
+	signoff run signoff/cardamom.toml -j $(THREADS) $(SIGNOFF_ARGS) > build/signoff.log 2>&1; status=$$?; \
 	  tail -1 build/signoff.log; \
 	  $(MAKE) -k $(OWN_CHECKS) CHECK_ODB=$(RESULTS)/6_final.odb SCAN_ODB=$(RESULTS)/6_final.odb \
 	    ODB=$(RESULTS)/6_final.odb THREADS=$(THREADS) > build/own_checks.log 2>&1; own=$$?; \
@@ -120,3 +123,4 @@ clean-flow:
 include mk/checks.mk
 include mk/layout_checks.mk
 include mk/gds.mk
+include mk/eco.mk

@@ -88,13 +88,13 @@ export TNS_END_PERCENT = 100
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
-# The placement still overflows between the hash channels (run r08), so global routing is allowed to
-# finish congested, repair there is left to the tree stage's, the router stops after 4 passes, and
-# antennas are not repaired: the incremental route after the diodes did not end in 17 minutes.
-export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 5 -congestion_report_iter_step 5 -verbose
-export SKIP_INCREMENTAL_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 4
-export SKIP_ANTENNA_REPAIR = 1
+# More congestion passes made the global route worse: with run r08's reserves its tree database
+# overflowed 18,581 times after 5 passes and 72,995 times after 20, so the router stops after 8.
+# Overflow is allowed, so that the detailed router and the reports still run; it is judged in the
+# run record. Antennas are repaired before the detailed route, and the repair after it is left to
+# the routed ECO (mk/eco.mk).
+export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 8 -congestion_report_iter_step 8 -verbose
+export DETAILED_ROUTE_END_ITERATION = 10
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # FINISH

@@ -1,8 +1,11 @@
-# Crowding Metal2 slows detailed routing most, so it keeps the largest reserve
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.30
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# Vertical room is what the column leaves short, since only the strips carry upright wires, and the
+# hash channels' mouths carry most of the column's horizontal wires. Global routes from the tree
+# database of run r08 overflowed 18,073 times with the reserves 0.40, 0.30, 0.10 and 0.15 on
+# Metal2 to Metal5, and 531 times with these.
+set_global_routing_layer_adjustment Metal2 0.30
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.05
 
 # CLOCK WIRES
 # The router drops the tree's non-default rules one batch at a time when the design is congested,

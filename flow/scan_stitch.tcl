@@ -2,6 +2,13 @@
 # Four chains run from west_data[3:0] to the east output registers behind east_data[3:0]. Each
 # chain takes a quarter of every former clock domain, ordered by location, and a lockup latch
 # where it passes from one domain to the next.
+#
+# In shift mode every register runs on core_clk, but a few sit behind an inverter and capture on
+# its falling edge. A rising-edge register into one of them is a half-period path and gets no
+# latch. From one back to a rising-edge register, a latch on the inverted clock holds the bit
+# until the rising edge has passed, so that the inverted register costs one shift clock like any
+# other. That latch opens an inverter delay after the capture edge of its own tree, so such a
+# register is kept between rising-edge registers of its own clock root.
 
 set block [ord::get_db_block]
 set chain_count 4
@@ -23,9 +30,10 @@ proc core_net {port} {
   }
 }
 
-# The domain of a register is the pad or register at the root of its clock, with the parity of
-# the inverters on the way. Test muxes are followed on their functional input.
-proc clock_domain {flop} {
+# The root of a register's clock is the pad or register where the clock starts, with the parity
+# of the inverters on the way. Test muxes are followed on A0 for the functional clock and on A1
+# for the shift clock.
+proc clock_root {flop mux_input} {
   set parity 0
   set net [[$flop findITerm CLK] getNet]
   while {[set driver [driver_of $net]] ne "NULL"} {
@@ -33,17 +41,17 @@ proc clock_domain {flop} {
     set master [$inst getMaster]
     set cell [$master getName]
     if {[$master isPad] || [$inst findITerm SCD] ne "NULL" || [string match *df* $cell]} {
-      return "[$inst getName] $parity"
+      return [list [$inst getName] $parity]
     }
     switch -glob $cell {
       *_inv_* { set parity [expr {1 - $parity}]; set input A }
-      *_mux2_* { set input A0 }
+      *_mux2_* { set input $mux_input }
       *lgcp* { set input CLK }
       default { set input A }
     }
     set net [[$inst findITerm $input] getNet]
   }
-  return "none $parity"
+  return [list none $parity]
 }
 
 proc location {inst} {
@@ -81,13 +89,15 @@ foreach flop $flops {
 set followers [dict values $partner]
 
 set domains [dict create]
+set inverted [dict create]
 foreach flop $flops {
+  dict set inverted $flop [lindex [clock_root $flop A1] 1]
   if {$flop in $ends || $flop in $followers} continue
   set unit [expr {[dict exists $partner $flop] ? [list [dict get $partner $flop] $flop] : [list $flop]}]
-  dict lappend domains [clock_domain $flop] $unit
+  dict lappend domains [lindex [clock_root $flop A0] 0] $unit
 }
 
-set last_domain [clock_domain [lindex $ends 0]]
+set last_domain [lindex [clock_root [lindex $ends 0] A0] 0]
 set order {}
 dict for {domain units} $domains {
   set sum 0.0
@@ -120,6 +130,28 @@ foreach entry [lsort -real -index 0 $order] {
   }
 }
 
+# INVERTED-CLOCK REGISTERS
+# One found at the edge of its domain's part of a chain changes place with its neighbour inside
+# the part. This also keeps it off the head of a chain, where it would capture on the edge at
+# which the tester changes the scan input.
+
+for {set k 0} {$k < $chain_count} {incr k} {
+  set chain [lindex $chains $k]
+  set last [expr {[llength $chain] - 1}]
+  for {set i 0} {$i <= $last} {incr i} {
+    lassign [lindex $chain $i] domain unit
+    if {![dict get $inverted [lindex $unit end]]} continue
+    set before [expr {$i > 0 && [lindex $chain $i-1 0] eq $domain}]
+    set after [expr {$i < $last && [lindex $chain $i+1 0] eq $domain}]
+    if {$before == $after} continue
+    set j [expr {$before ? $i - 1 : $i + 1}]
+    set neighbour [lindex $chain $j]
+    lset chain $j [lindex $chain $i]
+    lset chain $i $neighbour
+  }
+  lset chains $k $chain
+}
+
 # STITCH
 
 set latch_master [[ord::get_db] findMaster sg13g2_dllrq_1]
@@ -129,12 +161,15 @@ set latches 0
 for {set k 0} {$k < $chain_count} {incr k} {
   set source [core_net west_data\[$k\]]
   set source_domain ""
+  set source_inverted 0
   set previous NULL
   set length 0
   foreach entry [concat [lindex $chains $k] [list [list $last_domain [list [lindex $ends $k]]]]] {
     lassign $entry domain unit
     foreach flop $unit {
-      if {$previous ne "NULL" && $domain ne $source_domain} {
+      set flop_inverted [dict get $inverted $flop]
+      set edge_change [expr {$flop_inverted != $source_inverted}]
+      if {$previous ne "NULL" && ($edge_change ? $source_inverted : $domain ne $source_domain)} {
         set latch [odb::dbInst_create $block $latch_master scan_lockup_${k}_$latches]
         set tie [odb::dbInst_create $block $tie_master scan_lockup_tie_${k}_$latches]
         set tie_net [odb::dbNet_create $block scan_lockup_high_${k}_$latches]
@@ -157,13 +192,15 @@ for {set k 0} {$k < $chain_count} {incr k} {
       if {[$q getNet] eq "NULL"} { $q connect [odb::dbNet_create $block scan_q_[$flop getId]] }
       set source [$q getNet]
       set source_domain $domain
+      set source_inverted $flop_inverted
       set previous $flop
       incr length
     }
   }
   utl::info FLW 920 "scan chain $k: $length registers, ends on [$previous getName]"
 }
-utl::info FLW 921 "[dict size $domains] clock domains, $latches lockup latches"
+set inverted_count [llength [lsearch -all [dict values $inverted] 1]]
+utl::info FLW 921 "[dict size $domains] clock domains, $inverted_count registers on the inverted clock, $latches lockup latches"
 
 # The grid's connection rules are in the database, so the new cells join the supplies here
 global_connect

@@ -1,0 +1,121 @@
+utl::set_metrics_stage "eco__{}"
+source $::env(SCRIPTS_DIR)/load.tcl
+# The routed database of the variant named by ECO_FROM is read, and the result is this variant's
+# detailed route, so that the fill and finish stages run on it unchanged.
+load_design ../$::env(ECO_FROM)/5_2_route.odb ../$::env(ECO_FROM)/5_1_grt.sdc
+set_propagated_clock [all_clocks]
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+
+# EXTRACTED PARASITICS
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_eco_before.spef
+read_spef $::env(RESULTS_DIR)/5_2_eco_before.spef
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators -format end
+
+# SNAPSHOT
+# Each net's pins and each cell's master and position are kept, so that only what the repair
+# touched is legalized and routed again.
+
+set block [ord::get_db_block]
+array set old_master {}
+array set old_location {}
+foreach inst [$block getInsts] {
+  set old_master([$inst getName]) [[$inst getMaster] getName]
+  set old_location([$inst getName]) [$inst getLocation]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+  foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+  return [lsort $pins]
+}
+
+array set old_pins {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set old_pins([$net getName]) [net_pins $net]
+}
+
+# REPAIR
+# Electrical limits first, then setup and hold on the extracted parasitics. The placement
+# estimate saw straight wires over the macros, so long nets need buffers only routing shows.
+
+global_route -start_incremental
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# LEGALIZATION OF CHANGED CELLS
+# Cells that the repair left alone are locked, so that detailed placement moves only new and
+# resized cells.
+
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists old_master($name)] || $old_master($name) ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+utl::info FLW 970 "routed repair changed [llength $changed] cells"
+
+# REROUTE OF CHANGED NETS
+
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set moved 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set inst_name [$inst getName]
+    if {![info exists old_location($inst_name)] || $old_location($inst_name) ne [$inst getLocation]} {
+      set moved 1
+      break
+    }
+  }
+  if {$moved || ![info exists old_pins($name)] || $old_pins($name) ne [net_pins $net]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr rerouted
+  }
+}
+utl::info FLW 971 "$rerouted nets routed again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_args
+
+# ANTENNAS
+# Each round of diodes reroutes only the nets that received one.
+
+for {set round 0} {$round < $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
+  if {![repair_antennas]} break
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# RESULT
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_eco_after.spef
+read_spef $::env(RESULTS_DIR)/5_2_eco_after.spef
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators -format end
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

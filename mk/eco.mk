@@ -1,0 +1,26 @@
+# ROUTED ECO
+# The routed design of the flow variant is repaired on its extracted parasitics by flow/eco.tcl,
+# and the result becomes the detailed route of the eco variant. Fill cells, the final report and
+# the GDS are then ORFS's own stages, run in that variant.
+
+ECO_VARIANT = eco
+ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/cardamom/$(ECO_VARIANT)
+ECO_ANTENNA_ROUNDS ?= 3
+ORFS_ECO := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
+            FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(THREADS)
+
+.PHONY: eco
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+# The flow's run target pipes its log through tee, so the stage is judged by the database it writes
+$(ECO_RESULTS)/5_2_route.odb: $(RESULTS)/5_2_route.odb $(RESULTS)/5_1_grt.sdc flow/eco.tcl
+	mkdir -p $(ECO_RESULTS)
+	rm -f $@
+	cp $(RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
+	  ECO_FROM=$(FLOW_VARIANT) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS)
+	test -s $@
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_2_route.odb
+	$(ORFS_ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
