@@ -61,7 +61,7 @@ A part that needs a stage or script we have not run yet says "not yet run".
      - From an all-ones start every hash way reads valid and each insert is refused. BIST during traffic leaves the tables on its last pattern.
      - serious
      - Zero fill of all nine macros after chip reset, core reset and BIST, reported by ``STATUS.fill_done``. BIST runs only while the core is held in reset, and a walk follows.
-     - bench: registers run, BIST with the core held in reset, then lookups and a walk; bench: fill run, lookups across the fill after chip and core resets. Gate-level runs from random and all-ones starts: not yet run.
+     - bench: registers run, BIST with the core held in reset, then lookups and a walk; bench: fill run, lookups across the fill after chip and core resets. Gate-level runs from random and all-ones starts: every bench run passes on the synthesized and final netlists of run r08 (sign-off's gatesim check).
    * - R9
      - Shifting a pattern through the core-reset register bit resets the core in mid-shift.
      - serious

@@ -51,6 +51,8 @@ module cardamom_tb;
   logic        west_clk;
   logic        rst_n;
   logic        test_mode;
+  logic        rst_n_pin;
+  logic        test_mode_pin;
   logic        scan_en;
   logic        monitor_enable;
   wire  [15:0] west_data;
@@ -68,8 +70,8 @@ module cardamom_tb;
 
   cardamom_chip dut (
     .core_clk   (core_clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
+    .rst_n      (rst_n_pin),
+    .test_mode  (test_mode_pin),
     .scan_en    (scan_en),
     .west_clk   (west_clk),
     .west_data  (west_data),
@@ -85,6 +87,17 @@ module cardamom_tb;
     .spi_miso   (spi_miso),
     .irq        (irq)
   );
+
+  // The test tasks set rst_n and test_mode, and this process copies them onto the pins. Verilator
+  // never re-evaluates logic whose only inputs are written from class tasks, so a netlist gate fed
+  // by these two pins alone (the test-mode reset select) would keep its time-zero value.
+  initial begin
+    forever begin
+      rst_n_pin = rst_n;
+      test_mode_pin = test_mode;
+      @(rst_n or test_mode);
+    end
+  end
 
   link_driver west (
     .clk   (west_drive_clk),
