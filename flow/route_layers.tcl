@@ -23,3 +23,13 @@ if {[info commands ::cardamom_global_route] eq ""} {
     return [uplevel 1 [list ::cardamom_global_route {*}$args]]
   }
 }
+
+# Antenna repair reroutes the nets it touched without that permission, and with any overflow left
+# its maze passes never end (the global-route stage of run r09 sat in them for 25 minutes).
+if {[info commands ::cardamom_repair_antennas] eq ""} {
+  rename ::repair_antennas ::cardamom_repair_antennas
+  proc ::repair_antennas {args} {
+    if {"-allow_congestion" ni $args} { lappend args -allow_congestion }
+    return [uplevel 1 [list ::cardamom_repair_antennas {*}$args]]
+  }
+}
