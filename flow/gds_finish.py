@@ -75,37 +75,48 @@ log("seal ring added")
 inside = db.Region(top.shapes(layer(39, 0))).merged().holes()
 inside = inside.sized(-int(round(rules["Seal_b"] / dbu)))
 
-# KEEP-OUT BOXES OF INSTANCES
+# KEEP-OUT OF INSTANCES
 # Cells are read as their per-layer outlines, not as flat shapes: the flat merge of every standard
-# cell's Activ alone takes minutes, and fill could not fit between a cell's shapes anyway.
+# cell's Activ alone takes minutes, and fill could not fit between a cell's shapes anyway. The I/O
+# cells are the exception on Metal2 to Metal5. Their Metal2 covers only 7 to 66% of the cell, so
+# those layers are read flat there and the pad ring gets fill between the cell's own shapes.
 
 metal_layers = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67,
                 "TopMetal1": 126, "TopMetal2": 134}
+flat_in_io = {"Metal2", "Metal3", "Metal4", "Metal5"}
 metal_keepout = {name: db.Region() for name in metal_layers}
 feol_keepout = db.Region()
 layer_groups = {name: [layer(number, 0), layer(number, 2), layer(number, 23)]
                 for name, number in metal_layers.items()}
 no_metal_fill = layer(160, 0)
-cell_boxes = {}
+cell_keepout = {}
 instance_count = 0
 for instance in top.each_inst():
     instance_count += 1
     cell_index = instance.cell_index
-    if cell_index not in cell_boxes:
+    if cell_index not in cell_keepout:
         cell = layout.cell(cell_index)
-        boxes = {}
+        is_io = cell.name.startswith("sg13g2_IOPad")
+        keepout = {}
         for name, indexes in layer_groups.items():
-            box = db.Box()
-            for index in indexes + [no_metal_fill]:
+            box = cell.bbox(no_metal_fill)
+            if is_io and name in flat_in_io:
+                shapes = db.Region(box) if not box.empty() else db.Region()
+                for index in indexes:
+                    shapes += db.Region(cell.begin_shapes_rec(index))
+                if not shapes.is_empty():
+                    keepout[name] = shapes.merged()
+                continue
+            for index in indexes:
                 box += cell.bbox(index)
             if not box.empty():
-                boxes[name] = box
-        cell_boxes[cell_index] = boxes
+                keepout[name] = box
+        cell_keepout[cell_index] = keepout
     transform = instance.cplx_trans
     feol_keepout.insert(instance.bbox())
-    for name, box in cell_boxes[cell_index].items():
-        metal_keepout[name].insert(box.transformed(transform))
-log(f"keep-out boxes of {instance_count} instances")
+    for name, shapes in cell_keepout[cell_index].items():
+        metal_keepout[name].insert(shapes.transformed(transform))
+log(f"keep-out of {instance_count} instances")
 
 # EXISTING DENSITY
 # Deep mode keeps the cell tree, so the layer areas come without a flat merge.
@@ -139,13 +150,16 @@ def place(region, patterns, spacing, indexes):
     tiles = 0
     area = [0.0 for _ in indexes]
     margin = db.Vector(int(round(spacing / dbu)), int(round(spacing / dbu)))
-    for cell, footprint, pitch in patterns:
+    for cell, footprint, pitch, origin in patterns:
+        # Each pattern takes only the polygons that the patterns before it left untouched. Refilling
+        # the margins of partly filled polygons as well took the run from 2 to 19 minutes and drove
+        # Metal5 to 58%.
         leftover = db.Region()
         before = sum(instance.size() for instance in scratch.each_inst())
         scratch.fill_region(remaining, cell.cell_index(), footprint,
                             db.Vector(int(round(pitch[0] / dbu)), 0),
                             db.Vector(0, int(round(pitch[1] / dbu))),
-                            db.Point(0, 0), None, margin, leftover)
+                            db.DPoint(*origin).to_itype(dbu), None, margin, leftover)
         placed = sum(instance.size() for instance in scratch.each_inst()) - before
         tiles += placed
         for position, index in enumerate(indexes):
@@ -167,14 +181,26 @@ def commit(scratch, patterns):
 results = []
 
 # METAL FILL
-# Squares just under the filler's maximum width (MFil.a2). Their spacing is chosen per layer from
-# a ladder, densest first, as the densest that keeps the layer's global density a margin under its
-# maximum (M1.k, Mn.k), since open core area filled at full density would break that limit.
+# Three patterns, each on its own grid anchored at the die origin. Squares just under the filler's
+# maximum width (MFil.a2) take the open areas. Their spacing is chosen per layer from a ladder,
+# densest first, as the densest that keeps the layer's global density a margin under its maximum
+# (M1.k, Mn.k), since open core area filled at full density would break that limit. Squares of
+# 2 um, then of the minimum filler width (M2Fil.a1, 1 um) take the gaps that the wires leave.
+#
+# The minimum squares run on four grids shifted along the diagonal by a quarter of their pitch,
+# so that a gap between two wires gets a square whatever its offset. Every offset is on the
+# manufacturing grid.
 
 metal_side = on_grid(rules["MFil_a2"] - 0.1)
 small_side = on_grid(rules["MFil_size_y"])
-metal_clearance = on_grid(max(rules["MFil_c"], rules["MFil_space"]), up=True)
+unit_side = 1.0
+# Filler to metal and filler to filler at 0.03 um over the rules (MFil.c, M2Fil.b), which keeps
+# the narrow Metal2 gaps in the logic fillable. The kit's own filler defaults to 1.5 um and more.
+metal_clearance = on_grid(rules["MFil_c"] + 0.03, up=True)
+fine_space = metal_clearance
 metal_space_ladder = [rules["MFil_space"], 2.0, 3.0, 4.5, 6.0]
+unit_pitch = on_grid(unit_side + fine_space)
+unit_origins = [(on_grid(step * unit_pitch / 4), on_grid(step * unit_pitch / 4)) for step in range(4)]
 
 for name in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5"):
     number = metal_layers[name]
@@ -193,20 +219,23 @@ for name in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5"):
                                     (0, 0, metal_side, metal_side))
         small, small_box = make_pattern(f"FILL_{name}_SMALL", [(filler, (0, 0, small_side, small_side))],
                                         (0, 0, small_side, small_side))
+        unit, unit_box = make_pattern(f"FILL_{name}_UNIT", [(filler, (0, 0, unit_side, unit_side))],
+                                      (0, 0, unit_side, unit_side))
         big_pitch = on_grid(metal_side + space)
-        small_pitch = on_grid(small_side + space)
-        scratch, tiles, added = place(region, [(big, big_box, (big_pitch, big_pitch)),
-                                               (small, small_box, (small_pitch, small_pitch))],
-                                      space, [filler])
+        small_pitch = on_grid(small_side + fine_space)
+        patterns = [(big, big_box, (big_pitch, big_pitch), (0, 0)),
+                    (small, small_box, (small_pitch, small_pitch), (0, 0))]
+        patterns += [(unit, unit_box, (unit_pitch, unit_pitch), origin) for origin in unit_origins]
+        scratch, tiles, added = place(region, patterns, fine_space, [filler])
         added = added[0]
         if before + added <= cap or space == metal_space_ladder[-1]:
             break
         scratch.delete()
-        big.delete()
-        small.delete()
-    commit(scratch, [big, small])
+        for cell in (big, small, unit):
+            cell.delete()
+    commit(scratch, [big, small, unit])
     results.append((name, before, added, minimum, maximum, space))
-    log(f"{name}: {tiles} tiles at spacing {space} um, {100 * before:.1f}% + {100 * added:.1f}%")
+    log(f"{name}: {tiles} tiles, large ones at spacing {space} um, {100 * before:.1f}% + {100 * added:.1f}%")
 
 # TOPMETAL FILL
 # The kit's filler size (TM1Fil_size, TM2Fil_size). Spacings are 0.05 um over the minimum, as in the
@@ -227,7 +256,7 @@ for name, prefix, maximum_key, minimum_key in (("TopMetal1", "TM1", "TM1_d", "TM
     before = existing_area([drawn]) / die_area
 
     cell, box = make_pattern(f"FILL_{name}", [(filler, (0, 0, width, length))], (0, 0, width, length))
-    scratch, tiles, (added,) = place(region, [(cell, box, (width + space, length + space))], space,
+    scratch, tiles, (added,) = place(region, [(cell, box, (width + space, length + space), (0, 0))], space,
                                      [filler])
     commit(scratch, [cell])
     results.append((name, before, added, rules[minimum_key], rules[maximum_key], space))
@@ -273,7 +302,8 @@ small, small_box = make_pattern("FILL_FEOL_SMALL",
                                 (0, 0, small_poly, small_poly))
 activ_before = existing_area([activ_drawn, layer(1, 20)]) / die_area
 poly_before = existing_area([poly_drawn]) / die_area
-patterns = [(large, large_box, (pitch_x, pitch_y)), (small, small_box, (small_pitch, small_pitch))]
+patterns = [(large, large_box, (pitch_x, pitch_y), (0, 0)),
+            (small, small_box, (small_pitch, small_pitch), (0, 0))]
 scratch, tiles, (activ_added, poly_added) = place(region, patterns, poly_space,
                                                   [activ_filler, poly_filler])
 commit(scratch, [large, small])
