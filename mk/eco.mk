@@ -11,7 +11,8 @@ ORFS_ECO := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_
 
 .PHONY: eco
 
-eco: $(ECO_RESULTS)/6_final.gds
+eco: final
+	$(MAKE) $(ECO_RESULTS)/6_final.gds THREADS=$(THREADS)
 
 # The flow's run target pipes its log through tee, so the stage is judged by the database it writes
 $(ECO_RESULTS)/5_2_route.odb: $(RESULTS)/5_2_route.odb $(RESULTS)/5_1_grt.sdc flow/eco.tcl
