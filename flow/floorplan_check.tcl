@@ -146,7 +146,7 @@ check pin_sides [expr {[llength $side_faults] == 0}] "[llength $side_faults] pad
 # Each chain is followed from its west_data pad through scan inputs and lockup latches to the
 # register that drives its east_data pad.
 
-# Repair buffers may sit anywhere on a chain, so loads are followed through them
+# Repair buffers and hold delay cells may sit anywhere on a chain, so loads are followed through them
 proc sinks_of {net} {
   set sinks {}
   set nets [list $net]
@@ -156,7 +156,7 @@ proc sinks_of {net} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[string match *_buf_* [[$inst getMaster] getName]]} {
+      if {[regexp {_(buf|dlygate\w*)_\d+$} [[$inst getMaster] getName]]} {
         lappend nets [output_net $inst]
       } else {
         lappend sinks $iterm
