@@ -1,7 +1,7 @@
 # SRAM COLUMN
-# Core width: the placed cells, about 0.87 mm2 after the tree and repair, at 54% of the area left
-# free by the nine SRAMs and their 10 um halos (1.47 mm2), need a core of 3.08 mm2, so 1415 um
-# across a core 2180 um tall.
+# Core width: run r09's placed cells, 0.833 mm2 after the tree, repair and antenna diodes, at 54%
+# of the area left free by the nine SRAMs and their 10 um halos (1.47 mm2), need a core of 3.01 mm2,
+# so 1382.4 um across a core 2180 um tall.
 #
 # The nine macros stand in one column, from south to north: route-store pair, two hash pairs,
 # route-store pair, expander list. In each pair the lower macro is mirrored (MX, pins north) and
