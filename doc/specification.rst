@@ -5,7 +5,7 @@ Cardamom-ERT is the route-table engine of a SAS drive-shelf expander. It sits be
 
 The chip is one flat level in IHP SG13G2: a 67-pad ring around a core of about 30,000 cells and nine single-port SRAMs, clocked at 117.5 MHz (8.51 ns). We harden no partition. Each unit exists once, and a partition boundary would only cut across the lookup path. What is seen at the pins and in the registers is fixed in the interface note (Cardamom-ERT interface), and this specification does not repeat its encodings.
 
-Figures marked as estimates come from hand calculation or from the SRAM and pad Liberty at the slow corner, not from a run. Measured figures name the run that gave them: a flow run by its record (r01), a testbench run by its name (workload run). The die outline below is provisional until RTL freeze, when it is fixed from the area measured after clock tree synthesis and repair.
+Figures marked as estimates come from hand calculation or from the SRAM and pad Liberty at the slow corner, not from a run. Measured figures name the run that gave them: a flow run by its record (r01), a testbench run by its name (workload run). The RTL is frozen at commit bfe1cf0, and the die outline below was fixed then from the cell area measured after clock tree synthesis and repair in run r09.
 
 Units
 -----
@@ -303,16 +303,16 @@ Column height
   Macros 8 x 191.34 + 118.78 = 1649.5 um, halos 9 x 20 = 180 um, channels 2 x 60 + 2 x 46 = 212 um, together 2041.5 um. The 60 um clock band below the column brings the stack to 2101.5 um and leaves 78.5 um at the north end of the 2180 um core for the expander list's pin band.
 
 Core width
-  The netlist is about 0.75 mm2 (estimate), of which the 7,500 to 8,000 scan flops take two thirds. The clock tree, hold buffers and repair add 15 to 20%, so the placed cells come to about 0.87 mm2 (estimate). At 54% utilization the free area must be 0.87 / 0.54 = 1.611 mm2. With the macros and halos the core is 1.611 + 1.472 = 3.083 mm2, and 3.083 mm2 / 2180 um gives a core width of about 1415 um.
+  The plan estimated the netlist at about 0.75 mm2, with 15 to 20% more for the tree, hold buffers and repair, and sized a core 1415 um wide for 0.87 mm2 of cells. Run r09 measured 832,935 um2 after the tree, repair and antenna diodes (51.8% of that core's free area). At 54% the free area must be 832,935 / 0.54 = 1.542 mm2, and with the macros and halos the core is 1.542 + 1.472 = 3.014 mm2. Over 2180 um that is 1382.7 um, and the core is fixed at 1382.4 um (2880 sites of 0.48 um), 54.0%.
 
 Die width
-  1415 + 70 + 640 = 2125 um, against a height of 2890 um.
+  1382.4 + 70 + 640 = 2092.4 um, against a height of 2890 um. The die is 6,047,036 um2, the core 355 to 1737.4 um by 355 to 2535 um.
 
-The first placement (run r01) came to 39,181 cells and 0.693 mm2 with scan and repair buffers, before the clock tree and with no timing repair. That is 43.1% of the free core area against the 54% target, so this outline is provisional and will be narrowed at RTL freeze. The same run had a worst setup slack of -6.0 ns with ideal clocks and a global routing overflow of about 377,000, mostly on Metal2 and Metal4. The run record r01 gives the causes.
+The first placement (run r01) came to 39,181 cells and 0.693 mm2 with scan and repair buffers, before the clock tree and with no timing repair. That was 43.1% of the free core area of the planned outline against the 54% target. The same run had a worst setup slack of -6.0 ns with ideal clocks and a global routing overflow of about 377,000, mostly on Metal2 and Metal4. The run record r01 gives the causes.
 
 With the clock band at the bottom of the core, the hash channels lie at 740 to 800 um and 1223 to 1283 um inside the core, 1095 to 1155 um and 1578 to 1638 um from the south edge of the die. The pad map places the west and east data pads across those heights, with each clock pad in the middle of its data group and the IO supply pairs spread among the signals.
 
-The 610 um of core width beside the column form two strips. The west strip carries about two thirds of the logic and is about 405 um wide (estimate), the east strip about 205 um.
+The 578 um of core width beside the column and its halos form two strips. The west strip carries about three quarters of the logic and takes 433 um, the east strip 145 um.
 
 - West strip: ``link_rx`` and ``msg_fifo`` at the west data pads, ``dispatch`` and ``attach_table`` at the west mouths of the hash channels, ``discovery`` and ``smp_buffer`` above and below them.
 - East strip: ``lookup_merge`` at the east mouths of the hash channels, ``east_tx`` with the divider at the east data pads, and ``route_store`` control, ``regfile`` and ``sram_bist``.
@@ -428,11 +428,11 @@ Figure                         Target                    Measured (run)
 ============================== ========================= ===============================================
 Lookup rate                    5.0 link cycles           5.000 (workload run)
 Latency, RTL                   13 core cycles            11.17 (workload run)
-Latency, pad to pad            13 core cycles            12.01 (r08, extracted, slow corner)
-Utilization                    54%                       51.0% after the tree and repair (r08)
-Worst setup slack              0 ns                      -7.71 ns, extracted, slow corner (r08)
-Core clock insertion delay     3.5 ns                    4.50 ns extracted, 3.53 ns at placement (r08)
-Static IR drop                 3% per rail               0.21% VDD, 0.16% VSS (r08)
+Latency, pad to pad            13 core cycles            12.03 (r09, extracted, slow corner)
+Utilization                    54%                       51.8% after the tree and repair (r09, planned outline)
+Worst setup slack              0 ns                      -7.43 ns, extracted, slow corner (r09)
+Core clock insertion delay     3.5 ns                    3.63 ns extracted (r09)
+Static IR drop                 3% per rail               0.18% VDD, 0.19% VSS (r09)
 ============================== ========================= ===============================================
 
-The bench figures are from the RTL of commit e6a3888. Run r08 took the design through routing to a finished GDS, but the placement still overflows at global route (18,581) and the detailed router was stopped with 11,222 violations, so its timing figures come from detoured wires. RTL freeze is not declared, and the outline stays as planned until it is.
+The bench figures are from the RTL of commit e6a3888, which run r09 repeated unchanged on the frozen RTL. Run r09 was built from a clean checkout on the planned outline (core 1415 um wide). It routes with 518 detailed-route violations left at the west mouth of the upper hash channel, and its worst setup path is the hash BIST compare, whose cone joins both hash channels. The fixed outline has been built through its floorplan only.
