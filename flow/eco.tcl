@@ -9,13 +9,17 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 
 # EXTRACTED PARASITICS
 
+proc extract_and_report {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  read_spef $::env(RESULTS_DIR)/$name.spef
+  report_worst_slack -max
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_eco_before.spef
-read_spef $::env(RESULTS_DIR)/5_2_eco_before.spef
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+extract_and_report 5_2_eco_before
 
 # SNAPSHOT
 # Each net's pins and each cell's master and position are kept, so that only what the repair
@@ -144,6 +148,15 @@ utl::info FLW 970 "routed repair changed [llength $changed] cells"
 
 # REROUTE OF CHANGED NETS
 
+# Resized cells count as moved, since their pins lie elsewhere in the new master. The detailed
+# router cannot read back its own wires at the off-grid pins of macros and pads (DRT-1010 on 48
+# such nets of run r09, none of them changed), so every net on such a pin is routed again.
+array set touched {}
+foreach inst $changed { set touched([$inst getName]) 1 }
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isPad]} { set touched([$inst getName]) 1 }
+}
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -152,7 +165,8 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set inst_name [$inst getName]
-    if {![info exists old_location($inst_name)] || $old_location($inst_name) ne [$inst getLocation]} {
+    if {[info exists touched($inst_name)] || ![info exists old_location($inst_name)] ||
+        $old_location($inst_name) ne [$inst getLocation]} {
       set moved 1
       break
     }
@@ -183,10 +197,5 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # RESULT
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_eco_after.spef
-read_spef $::env(RESULTS_DIR)/5_2_eco_after.spef
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+extract_and_report 5_2_eco_after
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

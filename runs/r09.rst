@@ -115,7 +115,7 @@ Power in the workload (mW)                      76.6                 76.5
 Routed ECO
 ----------
 
-The ECO stage (``make eco``, flow/eco.tcl) was started on r09's routed database in the same checkout while sign-off ran. Its repair changed 452 cells (141 buffers for slew and capacitance, 222 resized for setup, 88 hold buffers, three delay cells on early link-clock leaves) and rerouted 872 nets globally, but its detailed route stopped with DRT-1010 on 48 Metal2 wires that it read as non-orthogonal, next to SRAM pins. The database before the detailed route held no such wire by a decode of every net, so the cause is not yet found. A second attempt also routes again every net of a resized cell. The ECO is therefore not part of ``make signoff``, and r09's figures are those of the base route.
+The ECO stage (``make eco``, flow/eco.tcl) was started on r09's routed database in the same checkout while sign-off ran. Its repair changed 452 cells (141 buffers for slew and capacitance, 222 resized for setup, 88 hold buffers, three delay cells on early link-clock leaves) and rerouted 872 nets globally, but its detailed route stopped with DRT-1010 on 48 Metal2 wires that it read as non-orthogonal, next to SRAM pins. The database before the detailed route held no such wire by a decode of every net. A second attempt, in the working build on the same database, also routed again every net of a resized cell (1,136 nets) and stopped on the same 48 nets, so the router fails to read back its own wires on nets that the ECO did not touch: all 48 end on an off-grid SRAM or pad pin (``irq_core`` at a north pad, the rest at the macros' pin edges). flow/eco.tcl therefore now routes again every net on a macro or pad pin. A third attempt with that change did not start cleanly (the script was edited while the run read it) and was not repeated before the session ended, so the change is untested. The ECO is not part of ``make signoff``, and r09's figures are those of the base route.
 
 Fix for the next run
 --------------------

@@ -4,10 +4,14 @@ design = "design.json"
 # A 2.1 x 2.9 mm die with 36,000 cells: every tool gets three times its usual time-out
 patience = 3
 
+# The layout's flow variant: base, or eco once the routed ECO has run (-D variant=eco)
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/cardamom/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/cardamom/base/6_final.odb"
-gds = "build/gds/base/6_final_filled.gds"
+odb = "build/flow/results/ihp-sg13g2/cardamom/$variant/6_final.odb"
+gds = "build/gds/$variant/6_final_filled.gds"
 
 # CORNERS
 # The kit's corners, with the pad cells' own Liberty beside the standard cells
