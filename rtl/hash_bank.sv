@@ -402,26 +402,37 @@ module hash_bank (
   assign hash_rd_data = captured[read_way];
 
   // BIST COMPARE, on the chip reset since BIST runs while the core is held in reset
+  // Each pair of ways shares one pin channel, so each pair compares and registers its own result
+  // beside its macros, and only the two registered results are ORed. A single fail register over
+  // all four ways put a 256-bit cone across both channels (run r09: setup -7.43 ns at the slow
+  // corner). The fail output keeps its latency: a read's result is seen three cycles after the read.
 
-  logic [WAYS-1:0] bist_mismatch;
-  logic            check_local;
-  logic            expect_local;
+  localparam int PAIRS = WAYS / 2;
+
+  logic [WAYS-1:0]  bist_mismatch;
+  logic [PAIRS-1:0] check_local;
+  logic [PAIRS-1:0] expect_local;
+  logic [PAIRS-1:0] pair_fail;
 
   for (genvar k = 0; k < WAYS; k++) begin : gen_bist
-    assign bist_mismatch[k] = captured[k] != {64{expect_local}};
+    assign bist_mismatch[k] = captured[k] != {64{expect_local[k / 2]}};
   end
 
-  always_ff @(posedge clk or negedge chip_rst_n) begin
-    if (!chip_rst_n) begin
-      check_local    <= 1'b0;
-      expect_local   <= 1'b0;
-      hash_bist_fail <= 1'b0;
-    end else begin
-      check_local    <= bist_check;
-      expect_local   <= bist_expect;
-      hash_bist_fail <= check_local && |bist_mismatch;
+  for (genvar p = 0; p < PAIRS; p++) begin : gen_bist_pair
+    always_ff @(posedge clk or negedge chip_rst_n) begin
+      if (!chip_rst_n) begin
+        check_local[p]  <= 1'b0;
+        expect_local[p] <= 1'b0;
+        pair_fail[p]    <= 1'b0;
+      end else begin
+        check_local[p]  <= bist_check;
+        expect_local[p] <= bist_expect;
+        pair_fail[p]    <= check_local[p] && |bist_mismatch[2*p +: 2];
+      end
     end
   end
+
+  assign hash_bist_fail = |pair_fail;
 
   // The west bus rate keeps OPENs at least four core cycles apart
   always_comb begin
