@@ -85,7 +85,8 @@ test:
 # then the project's own checks and their fault targets, which run whatever the verdict was
 OWN_CHECKS := check-floorplan check-floorplan-fault check-scan check-scan-fault check-reset-x \
   check-reset-x-fault check-utilization check-utilization-fault check-insertion check-insertion-fault \
-  check-current check-current-fault check-latency check-latency-fault
+  check-current check-current-fault check-latency check-latency-fault check-signal-layers \
+  check-signal-layers-fault
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=

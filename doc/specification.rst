@@ -297,10 +297,12 @@ Column
   The nine macros form one column. Only R0 and MX are used, so Metal5 (horizontal) crosses every macro from west to east. Pins lie on the south edge in R0 and on the north edge in MX, so macros face each other in pairs across a pin channel and meet back to back across their halos only. From south to north the column holds a route-store pair, the two hash pairs, the second route-store pair and the expander list, whose pins face north.
 
 Channels
-  Each channel holds the capture registers, compare, write registers and BIST compare of its two macros. A route-store pair needs about 17,000 um2 of cells (estimate). A 46 um channel holds 12 rows of 3.78 um, 12 x 3.78 x 784.48 = 35,600 um2, so it is about half full before repair. The hash channels also carry the tag compare and forwarding and are 60 um wide, which holds 15 rows (44,500 um2).
+  Each channel holds the capture registers, compare, write registers and BIST compare of its two macros. A route-store pair needs about 17,000 um2 of cells (estimate). A 40 um channel holds 10 rows of 3.78 um, 10 x 3.78 x 784.48 = 29,650 um2, so it is a little over half full before repair. The hash channels also carry the tag compare and forwarding and are 84 um wide, which holds 22 rows (65,240 um2).
+
+  The plan had 60 um hash channels, 46 um route-store channels and a 60 um clock band. Every wire that leaves a hash channel toward the west strip turns out of it at its west mouth, about 320 nets for each hash channel in run r09, where Metal3 and Metal5 offer about 350 horizontal tracks across 80 um after the routing reserves. Run r09 overflowed there and its detailed route left 518 violations at the upper mouth. With the fixed outline, a global route with the planned channels overflowed 790 times and one with 84 um hash channels, 40 um route-store channels and a 24 um band 506 times (placement trials before run r10, same netlist); the column keeps its height.
 
 Column height
-  Macros 8 x 191.34 + 118.78 = 1649.5 um, halos 9 x 20 = 180 um, channels 2 x 60 + 2 x 46 = 212 um, together 2041.5 um. The 60 um clock band below the column brings the stack to 2101.5 um and leaves 78.5 um at the north end of the 2180 um core for the expander list's pin band.
+  Macros 8 x 191.34 + 118.78 = 1649.5 um, halos 9 x 20 = 180 um, channels 2 x 84 + 2 x 40 = 248 um, together 2077.5 um. The 24 um clock band below the column brings the stack to 2101.5 um and leaves 78.5 um at the north end of the 2180 um core for the expander list's pin band.
 
 Core width
   The plan estimated the netlist at about 0.75 mm2, with 15 to 20% more for the tree, hold buffers and repair, and sized a core 1415 um wide for 0.87 mm2 of cells. Run r09 measured 832,935 um2 after the tree, repair and antenna diodes (51.8% of that core's free area). At 54% the free area must be 832,935 / 0.54 = 1.542 mm2, and with the macros and halos the core is 1.542 + 1.472 = 3.014 mm2. Over 2180 um that is 1382.7 um, and the core is fixed at 1382.4 um (2880 sites of 0.48 um), 54.0%.
@@ -310,13 +312,13 @@ Die width
 
 The first placement (run r01) came to 39,181 cells and 0.693 mm2 with scan and repair buffers, before the clock tree and with no timing repair. That was 43.1% of the free core area of the planned outline against the 54% target. The same run had a worst setup slack of -6.0 ns with ideal clocks and a global routing overflow of about 377,000, mostly on Metal2 and Metal4. The run record r01 gives the causes.
 
-With the clock band at the bottom of the core, the hash channels lie at 740 to 800 um and 1223 to 1283 um inside the core, 1095 to 1155 um and 1578 to 1638 um from the south edge of the die. The pad map places the west and east data pads across those heights, with each clock pad in the middle of its data group and the IO supply pairs spread among the signals.
+With the clock band at the bottom of the core, the hash channels lie at 701 to 788 um and 1211 to 1298 um inside the core, 1056 to 1143 um and 1566 to 1653 um from the south edge of the die (rows snapped to 3.78 um). The pad map places the west and east data pads across those heights, with each clock pad in the middle of its data group and the IO supply pairs spread among the signals.
 
 The 578 um of core width beside the column and its halos form two strips. The west strip carries about three quarters of the logic and takes 433 um, the east strip 145 um.
 
 - West strip: ``link_rx`` and ``msg_fifo`` at the west data pads, ``dispatch`` and ``attach_table`` at the west mouths of the hash channels, ``discovery`` and ``smp_buffer`` above and below them.
 - East strip: ``lookup_merge`` at the east mouths of the hash channels, ``east_tx`` with the divider at the east data pads, and ``route_store`` control, ``regfile`` and ``sram_bist``.
-- ``spi_slave`` sits at the north pads and the clock entry at the south pad, where the 60 um band below the column carries the clock trunk to both strips.
+- ``spi_slave`` sits at the north pads and the clock entry at the south pad, where the 24 um band below the column carries the clock trunk to both strips.
 
 Signals route on Metal1 to Metal5, with only Metal5 over the SRAMs.
 

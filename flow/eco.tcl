@@ -49,78 +49,19 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 # LINK CLOCK AT THE WEST PORT REGISTERS
-# The west bus is timed against the link clock at its pad, so the registers that it feeds must see
-# that clock within 0.5 ns of their mean arrival. The tree builder clocks the ungated ones well
-# ahead of those behind the FIFO entry gates, so each early group gets a delay cell on its leaf.
+# The balancing after the tree is repeated on extracted parasitics.
 
-set port_lead_limit 0.3
-set delay_cells {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd2_1 0.45 sg13g2_dlygate4sd1_1 0.30 sg13g2_buf_2 0.15}
-set port_registers {}
-set front {}
-foreach bterm [[ord::get_db_block] getBTerms] {
-  if {![regexp {^west_(data\[\d+\]|valid|last)$} [$bterm getName]]} continue
-  foreach iterm [[$bterm getNet] getITerms] {
-    foreach pad_pin [[$iterm getInst] getITerms] {
-      if {[$pad_pin isOutputSignal] && [$pad_pin getNet] ne "NULL"} { lappend front [$pad_pin getNet] }
-    }
-  }
-}
-
-# The registers are found through the logic behind the pads, a few gates deep
-array set seen {}
-for {set depth 0} {$depth < 6 && [llength $front] > 0} {incr depth} {
-  set next {}
-  foreach net $front {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {SCD SCE}} continue
-      set cell [$iterm getInst]
-      if {[info exists seen([$cell getId])]} continue
-      set seen([$cell getId]) 1
-      set master [$cell getMaster]
-      if {[string match *lgcp* [$master getName]]} continue
-      if {[$master isSequential]} {
-        set clock_pin [get_pins -quiet [$cell getName]/CLK]
-        if {[llength $clock_pin] == 0} continue
-        set arrival [get_property $clock_pin arrival_max_rise]
-        if {[string is double -strict $arrival] && abs($arrival) < 100} { lappend port_registers $clock_pin $arrival }
-      } elseif {![$master isBlock]} {
-        foreach output [$cell getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
-        }
-      }
-    }
-  }
-  set front $next
-}
-set arrivals [dict values $port_registers]
-if {[llength $arrivals] > 0} {
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
-  set early [dict create]
-  dict for {pin arrival} $port_registers {
-    if {$arrival < $mean - $port_lead_limit} {
-      dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
-    }
-  }
-  set delayed 0
-  dict for {net pins} $early {
-    set earliest [tcl::mathfunc::min {*}[lmap pin $pins { dict get $port_registers $pin }]]
-    set gap [expr {$mean - 0.1 - $earliest}]
-    foreach {candidate delay} $delay_cells {
-      if {$delay <= $gap} {
-        insert_buffer -buffer_cell $candidate -load_pins $pins \
-          -buffer_name port_clock_delay_$delayed -net_name port_clock_delay_net_$delayed
-        incr delayed
-        break
-      }
-    }
-  }
-  utl::info FLW 972 [format "west port registers: mean clock arrival %.2f ns, %d early leaf groups, %d delay cells" \
-    $mean [dict size $early] $delayed]
-}
+source [file join $::env(PROJECT_FLOW_DIR) link_clock_balance.tcl]
 
 # REPAIR
 # Electrical limits first, then setup and hold on the extracted parasitics. The placement
 # estimate saw straight wires over the macros, so long nets need buffers only routing shows.
+
+# With both corners in one session the forwarded east_clk gets a latency that mixes them (slow
+# data against a fast strobe), so the east outputs read setup and hold misses here that sign-off,
+# one corner at a time, does not (run r09: hold -1.96 ns here, none at sign-off). They are left
+# out of this session's repair only; the committed constraints keep every check on them.
+set_false_path -to [get_ports {east_data[*] east_valid east_last}]
 
 repair_design_helper
 repair_timing_helper -setup

@@ -12,10 +12,15 @@
 # discovery, SMP buffers), so the west strip takes three quarters of the width. Both strips carry
 # every vertical wire of the core, since Metal2 to Metal4 stop at the macros.
 
+# Every wire that leaves a hash channel for the west strip turns out of it at its west mouth, so
+# the hash channels are widened from the planned 60 um to 84 um, taken from the route-store
+# channels (46 to 40 um) and the band below the column (60 to 24 um): global-route overflow fell
+# from 790 to 506 in placement trials on the fixed outline.
+
 set halo 10.0
-set south_band 60.0
-set hash_channel 60.0
-set store_channel 46.0
+set south_band 24.0
+set hash_channel 84.0
+set store_channel 40.0
 set west_share 0.75             ;# share of the strip width west of the column
 
 set block [ord::get_db_block]

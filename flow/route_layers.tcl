@@ -26,10 +26,14 @@ if {[info commands ::cardamom_global_route] eq ""} {
 
 # Antenna repair reroutes the nets it touched without that permission, and with any overflow left
 # its maze passes never end (the global-route stage of run r09 sat in them for 25 minutes).
+# Detailed wires run longer than global ones: run r09's repair at global route left no antenna,
+# and 133 nets broke the rule after detailed routing (worst ratio 389 against 200). The repair
+# therefore also treats nets within 30% of the limit.
 if {[info commands ::cardamom_repair_antennas] eq ""} {
   rename ::repair_antennas ::cardamom_repair_antennas
   proc ::repair_antennas {args} {
     if {"-allow_congestion" ni $args} { lappend args -allow_congestion }
+    if {"-ratio_margin" ni $args} { lappend args -ratio_margin 30 }
     return [uplevel 1 [list ::cardamom_repair_antennas {*}$args]]
   }
 }

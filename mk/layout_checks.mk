@@ -89,3 +89,22 @@ check-latency-fault:
 	  > $(LAYOUT_CHECKS)/latency_fault.log 2>&1
 	grep "RTL, sustained run\|^LATENCY" $(LAYOUT_CHECKS)/latency_fault.log
 	grep -q "^LATENCY FAIL: [0-9.]* core cycles" $(LAYOUT_CHECKS)/latency_fault.log
+
+# SIGNAL LAYERS
+# Stands in for the port part of sign-off's routing top_layer item, which counts the pad nets'
+# bond-pad ports on TopMetal2 as signal routing above Metal5
+
+.PHONY: check-signal-layers check-signal-layers-fault
+
+check-signal-layers: ODB ?= $(RESULTS)/6_final.odb
+check-signal-layers:
+	CHECK_ODB=$(ODB) openroad -exit -no_init -threads $(THREADS) flow/checks/signal_layers.tcl
+
+check-signal-layers-fault: ODB ?= $(RESULTS)/6_final.odb
+check-signal-layers-fault:
+	mkdir -p $(LAYOUT_CHECKS)
+	CHECK_ODB=$(ODB) FAULT_ODB=$(LAYOUT_CHECKS)/signal_layers_fault.odb openroad -exit -no_init flow/checks/signal_layers_fault.tcl
+	! CHECK_ODB=$(LAYOUT_CHECKS)/signal_layers_fault.odb openroad -exit -no_init -threads $(THREADS) \
+	  flow/checks/signal_layers.tcl > $(LAYOUT_CHECKS)/signal_layers_fault.log 2>&1
+	grep "^wire above\|^SIGNAL LAYERS" $(LAYOUT_CHECKS)/signal_layers_fault.log
+	grep -q "^SIGNAL LAYERS FAIL: [1-9][0-9]* nets with a wire or via above Metal5" $(LAYOUT_CHECKS)/signal_layers_fault.log
