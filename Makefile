@@ -1,6 +1,8 @@
 THREADS ?= 8
 PYTHON_EXE ?= python3
 FLOW_HOME ?= /opt/orfs/flow
+# The flow configuration reads it before the flow's own Makefile sets it
+export FLOW_HOME
 FLOW_VARIANT ?= base
 
 WORK_HOME := $(CURDIR)/build/flow
