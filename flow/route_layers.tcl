@@ -37,22 +37,3 @@ if {[info commands ::cardamom_repair_antennas] eq ""} {
     return [uplevel 1 [list ::cardamom_repair_antennas {*}$args]]
   }
 }
-
-# ELECTRICAL REPAIR AFTER THE TIMING REPAIR
-# The flow repairs slew and load at global route before it repairs timing, and nothing follows
-# the timing repair, which removes and resizes buffers: run r10 left 85 slew and 55 capacitance
-# violations at global route, among them a nand2_1 driving 0.41 pF across the core at 3.9 ns.
-# The flow's power recovery runs inside an incremental route after the timing repair, so one more
-# electrical repair goes ahead of it there, with test_mode held and then free, then legalization.
-if {[info commands ::recover_power_helper] ne "" && [info commands ::cardamom_recover_power_helper] eq ""} {
-  rename ::recover_power_helper ::cardamom_recover_power_helper
-  proc ::recover_power_helper {} {
-    estimate_parasitics -global_routing
-    repair_design_helper
-    unset_case_analysis [get_ports test_mode]
-    repair_design
-    set_case_analysis 0 [get_ports test_mode]
-    detailed_placement
-    ::cardamom_recover_power_helper
-  }
-}
