@@ -437,4 +437,4 @@ Core clock insertion delay     3.5 ns                    3.63 ns extracted (r09)
 Static IR drop                 3% per rail               0.18% VDD, 0.19% VSS (r09)
 ============================== ========================= ===============================================
 
-The bench figures are from the RTL of commit e6a3888, which run r09 repeated unchanged on the frozen RTL. Run r09 was built from a clean checkout on the planned outline (core 1415 um wide). It routes with 518 detailed-route violations left at the west mouth of the upper hash channel, and its worst setup path is the hash BIST compare, whose cone joins both hash channels. The fixed outline has been built through its floorplan only.
+The bench figures are from the RTL of commit e6a3888, which run r09 repeated unchanged on the frozen RTL, and the sign-off's bench gave the same figures on commit 47bf13e, the one RTL change after freeze (the hash BIST compare registered per pair of ways). Run r09 was built from a clean checkout on the planned outline (core 1415 um wide). It routes with 518 detailed-route violations left at the west mouth of the upper hash channel, and its worst setup path is the hash BIST compare, whose cone joins both hash channels. Run r10, on the fixed outline with 84 um hash channels, had 627 global-route overflow and 315 violations after its first detailed route; its record gives the rest.
