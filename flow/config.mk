@@ -93,15 +93,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
 # More congestion passes made the global route worse: with run r08's reserves its tree database
 # overflowed 18,581 times after 5 passes and 72,995 times after 20, so the router stops after 8.
 # Overflow is allowed, so that the detailed router and the reports still run; it is judged in the
-# run record. Antennas are repaired before the detailed route with a margin, and once more after it
-# (one round of diodes and an incremental detailed route).
+# run record. Antennas are repaired before the detailed route, with a margin. Run r10 repaired
+# them once more after it: 285 diodes, and the incremental detailed route that followed restarted
+# from 14,932 violations and stalled near 790, against 315 before that round. The repair after the
+# route is left out again.
 export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 8 -congestion_report_iter_step 8 -verbose
 export DETAILED_ROUTE_END_ITERATION = 10
-export SKIP_ANTENNA_REPAIR_POST_DRT = 0
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
-# The repair after the detailed route reroutes globally as well, so it gets the same reserves and
-# the same permission to leave overflow as the global-route stage
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # FINISH
 # Decap cells break M1.b next to some cells, so rows are filled with plain fill only.
