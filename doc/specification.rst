@@ -430,11 +430,11 @@ Figure                         Target                    Measured (run)
 ============================== ========================= ===============================================
 Lookup rate                    5.0 link cycles           5.000 (workload run)
 Latency, RTL                   13 core cycles            11.17 (workload run)
-Latency, pad to pad            13 core cycles            12.03 (r09, extracted, slow corner)
-Utilization                    54%                       51.8% after the tree and repair (r09, planned outline)
-Worst setup slack              0 ns                      -7.43 ns, extracted, slow corner (r09)
-Core clock insertion delay     3.5 ns                    3.63 ns extracted (r09)
-Static IR drop                 3% per rail               0.18% VDD, 0.19% VSS (r09)
+Latency, pad to pad            13 core cycles            12.02 (r10, extracted, slow corner)
+Utilization                    54%                       55.2% after the tree and repair (r10, fixed outline)
+Worst setup slack              0 ns                      -5.06 ns, extracted, slow corner (r10)
+Core clock insertion delay     3.5 ns                    3.68 ns extracted (r10)
+Static IR drop                 3% per rail               0.16% VDD, 0.18% VSS (r10)
 ============================== ========================= ===============================================
 
-The bench figures are from the RTL of commit e6a3888, which run r09 repeated unchanged on the frozen RTL, and the sign-off's bench gave the same figures on commit 47bf13e, the one RTL change after freeze (the hash BIST compare registered per pair of ways). Run r09 was built from a clean checkout on the planned outline (core 1415 um wide). It routes with 518 detailed-route violations left at the west mouth of the upper hash channel, and its worst setup path is the hash BIST compare, whose cone joins both hash channels. Run r10, on the fixed outline with 84 um hash channels, had 627 global-route overflow and 315 violations after its first detailed route; its record gives the rest.
+The bench figures are from the RTL of commit e6a3888, which run r09 repeated unchanged on the frozen RTL, and the sign-off's bench gave the same figures on commit 47bf13e, the one RTL change after freeze (the hash BIST compare registered per pair of ways). Run r09 was built from a clean checkout on the planned outline (core 1415 um wide). It routes with 518 detailed-route violations left at the west mouth of the upper hash channel, and its worst setup path is the hash BIST compare, whose cone joins both hash channels. Run r10, on the fixed outline with 84 um hash channels, had 627 global-route overflow, 315 router violations after its first detailed route and 692 after the antenna round that followed; sign-off counted 377, and its worst setup path moved to the regfile's read path from the route store. Its record gives the rest.

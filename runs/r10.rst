@@ -55,7 +55,9 @@ Clock tree and repair            3.5 min     4 link-clock delay cells, 219 SRAM 
 Global route and repair          16 min      627 overflow; worst slack -2.13 ns (flow, both corners)
 Detailed route, 11 passes        2:03        43,723 violations after the first pass, 315 after the last
 Antenna repair after the route               285 diodes
-Detailed route again             running     14,932 after its first pass, 831 after its seventh
+Detailed route again, 11 passes  1:39        14,932 after its first pass, 692 after the last
+Fill, report, GDS                4 min
+Sign-off, both modes             60 min      DRC 3,318 s of it
 ================================ =========== ====================================================
 
 .. image:: r10/layout_grt.png
@@ -66,7 +68,7 @@ Detailed route again             running     14,932 after its first pass, 831 af
 
 The layout at global route, and its overflow (horizontal left, vertical right). By region, from ``make congestion`` on the global-route report: over the macros' edges 351 horizontal and 75 vertical, the upper hash channel 198, the lower one 171, the lower route-store channel 30, the west strip 2.
 
-The first detailed route took 2 hours 3 minutes, against 1 hour 26 minutes in r09, and left 315 violations against r09's 518. After its fifth pass 312 of its 1,127 markers lay in one 100 um square of the west strip (x 500 to 600, y 1700 to 1800 um), where r09 also had its worst short (``route_phy_addr[413]`` at 508.8, 1729.4 um); the west mouth of the upper hash channel no longer dominates. The antenna round after the route then put in 285 diodes, and the incremental detailed route that follows it starts again from the router's first pass: it rose to 14,932 violations and was at 831 after seven passes when this record was written. That round costs about an hour, not the 6 to 12 minutes that was assumed.
+The first detailed route took 2 hours 3 minutes, against 1 hour 26 minutes in r09, and left 315 violations against r09's 518. After its fifth pass 312 of its 1,127 markers lay in one 100 um square of the west strip (x 500 to 600, y 1700 to 1800 um), where r09 also had its worst short (``route_phy_addr[413]`` at 508.8, 1729.4 um); the west mouth of the upper hash channel no longer dominates. The antenna round after the route then put in 285 diodes, and the incremental detailed route that follows it starts again from the router's first pass: it rose to 14,932 violations and ended at 692 after eleven passes, more than twice what the first route had left, in 1 hour 39 minutes rather than the 6 to 12 minutes assumed. The round is left out again (commit f3f51ff); the antenna margin at global route stays.
 
 Where repair cannot reach
 -------------------------
@@ -81,4 +83,60 @@ One more electrical repair after the timing repair, inside the flow's last incre
 Sign-off
 --------
 
-Not finished when this record was written: the detailed route after the antenna round was still running. Until it has run, r09 is the latest sign-off, and ``signoff/pending`` keeps r09's figures.
+.. image:: r10/layout.png
+   :width: 300
+
+.. code-block:: text
+
+   OPEN  routing      rules (Short on Metal2 to Metal5, Metal_Spacing on Metal2 to Metal4, one Via2 cut short);
+                      shorts: 122; top_layer: 47 nets above Metal5 (pad nets, ports on their bond pads)
+   OPEN  antenna      21 nets break an antenna rule (worst ratio 207.74, at most 200)
+   OPEN  drc          rule/M2.a: 4, M2.b: 38, M3.b: 1, M4.b: 11
+   OPEN  lvs          shorts: 22 shorts
+   OPEN  slack        setup/func/slow_1p08V_125C: -5.0572 ns, regfile from_route to answer_word[33]; 437 of 15241 endpoints
+                      hold/func/fast_1p32V_m40C: -0.12282 ns, pend_entry[13] to gen_way[1] A_DIN[13]; 14 endpoints
+                      hold/shift/slow_1p08V_125C: -0.54789 ns, east_tx beat_data[9] to east_data[9]; 13 endpoints
+   OPEN  clocks       slew/func/typ_1p20V_25C: 402.38 ps (at most 150), 15 of 6758 pins; every port_skew item passes
+   OPEN  electrical   slew/func/slow_1p08V_125C: 1030 pins over; capacitance: 356 pins over; fanout passes
+   PASS  design size structure placement bench crossings equiv parasitics corners coverage sdc exceptions
+         constrained grid macros power gatesim ir rtl mutants goals
+   SIGNOFF OPEN cardamom (not signed off): 21 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical
+
+Every failing item was on the pending list, so the verdict is OPEN, not FAIL; ``signoff/pending`` now carries r10's figures. ``make signoff`` itself exits with an error because two own checks miss (below), as it must.
+
+=============================================== ==================== ==================== ====================
+Figure                                          r09 (planned)        r10 (fixed outline)  change
+=============================================== ==================== ==================== ====================
+Global-route overflow                           547                  627
+Router violations, flow's last pass             518                  692 (315 before the antenna round)
+Router violations, sign-off                     494                  377
+Worst setup, slow corner, sign-off (ns)         -7.43                -5.06                hash BIST path gone
+Setup TNS, slow corner (ns)                     -468                 -457.6
+Worst functional hold, sign-off (ns)            -0.16                -0.12
+Worst shift-mode hold (ns)                      -0.07                -0.55                east_tx beat_data to east_data
+link_clk port skew, slow corner (ns)            0.64                 0.28                 passes
+Clock pins over 150 ps at typical               2                    15
+Pins over the slew limit, slow corner           700                  1,030
+Clock fanouts over 8                            12                   0                    passes
+Nets over the antenna ratio                     133                  21
+DRC markers (rules)                             61 (4)               54 (4)
+LVS shorts                                      4                    22
+Cells / cell area                               37,118 / 0.833 mm2   38,336 / 0.849 mm2
+Static IR drop, VDD and VSS                     0.18% and 0.19%      0.16% and 0.18%
+Power in the workload (mW)                      76.5                 76.4
+=============================================== ==================== ==================== ====================
+
+The worst setup path is now ``regfile.from_route`` to ``answer_word[33]`` (r09 had it at -4.97 ns): a long read-data path from the route store through the regfile's answer multiplexer, carried by nets that cross the column. The shift-mode hold misses are new: in shift mode ``east_tx``'s registers share the scan clock with the core, so ``beat_data`` to ``east_data``, a functional crossing into the divided clock, becomes a same-clock path without delay.
+
+Own checks
+----------
+
+``check-floorplan`` passes every item (utilization 55.2%, no cell in a halo, one column of unturned macros, hash channels at the data pads, pad order, chains 1687/1686/1687/1684, routing layers). ``check-scan``, ``check-reset-x``, ``check-current`` (0.330 of the DC limit), ``check-latency`` (12.02 core cycles, 102.26 ns, pad to pad) and ``check-signal-layers`` (no wire or via above Metal5 on 37,756 signal and clock nets; ports above it only on bond pads) pass. ``check-utilization`` fails at 55.24% of the free core area against 54% +/- 0.5, and ``check-insertion`` at 3.676 ns against 3.5 ns. Every fault target failed as it must.
+
+Where next
+----------
+
+- Routing: the west-strip hotspot (x 500 to 600, y 1700 to 1800 um) holds cells at 70% density and 43 of the tree's buf_16 clock buffers in one 100 um square (counted on the global-route database), next to the attach table's route-PHY address logic; lower the local density there or give the clock buffers padding.
+- Electrical and setup: nets that join several channels or cross the column need repeaters at the column's edges before routing; repair_design cannot place them.
+- Shift-mode hold on ``east_tx``: hold repair in a session with the shift constraints.
+- The routed ECO, whose detailed route rerouted the whole design.

@@ -15,13 +15,13 @@ r06   b32f784                      placement       -0.36    -1.26               
 r07   b32f784                      clock tree      -1.75    -5.90
 r08   a976f09                      finished GDS    -7.71    -913      -0.32     18,581     11,222      51.0%  36,056 / 0.820 mm2
 r09   d6f7b3d                      finished GDS    -7.43    -468      -0.16     547        518         51.8%  37,118 / 0.833 mm2
-r10   11b22ef                      detailed route  -2.13    -68.7               627        315
+r10   11b22ef                      finished GDS    -5.06    -458      -0.12     627        692         55.2%  38,336 / 0.849 mm2
 ===== ============================ =============== ======== ========= ========= ========== =========== ====== ======================
 
 Notes on the columns:
 
-- WNS, TNS and hold are from ideal clocks and placement parasitics until a run has a clock tree. r01 was not repaired; r02, r04 and r05 were repaired after detailed placement. r07's figures are the slow corner alone with placement parasitics, before the link-to-SPI bound; r06's overflow is from two global-route passes, as r04's and r05's; r08's and r09's are sign-off's, extracted, in functional mode.
-- DRC markers of r08 and r09 are the detailed router's own count after its last pass (fifth and eleventh); sign-off's deck results are in each run's record. r10's are its first detailed route's after eleven passes, before the antenna round; its WNS and TNS are the flow's at global route, both corners loaded, worst on the east outputs (see its record).
-- Utilization and cells of r08 and r09 are after the tree and repair, counted by ``make check-utilization`` on the final database.
+- WNS, TNS and hold are from ideal clocks and placement parasitics until a run has a clock tree. r01 was not repaired; r02, r04 and r05 were repaired after detailed placement. r07's figures are the slow corner alone with placement parasitics, before the link-to-SPI bound; r06's overflow is from two global-route passes, as r04's and r05's; r08's, r09's and r10's are sign-off's, extracted, in functional mode.
+- DRC markers of r08 and r09 are the detailed router's own count after its last pass (fifth and eleventh); sign-off's deck results are in each run's record. r10's are after the antenna round that followed its first detailed route (315 before it).
+- Utilization and cells of r08 to r10 are after the tree and repair, counted by ``make check-utilization`` on the final database.
 - Overflow is the global router's total, with the route stage's layer reserves.
 - Utilization is the placed standard-cell area over the core area left free by the SRAMs and their 10 um halos.
