@@ -83,8 +83,8 @@ test:
 	$(ORFS) place
 	$(MAKE) check-floorplan check-floorplan-fault CHECK_ODB=$(RESULTS)/3_place.odb THREADS=$(THREADS)
 
-# The full sign-off from the routed design: the finished GDS, every check of signoff in both modes,
-# then the project's own checks and their fault targets, which run whatever the verdict was
+# The full sign-off from the routed ECO's design: the finished GDS, every check of signoff in both
+# modes, then the project's own checks and their fault targets, which run whatever the verdict was
 OWN_CHECKS := check-floorplan check-floorplan-fault check-scan check-scan-fault check-reset-x \
   check-reset-x-fault check-utilization check-utilization-fault check-insertion check-insertion-fault \
   check-current check-current-fault check-latency check-latency-fault check-signal-layers \
@@ -93,12 +93,12 @@ OWN_CHECKS := check-floorplan check-floorplan-fault check-scan check-scan-fault 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-signoff: final
-	$(MAKE) gds-final FLOW_VARIANT=base
-	signoff run signoff/cardamom.toml -j $(THREADS) $(SIGNOFF_ARGS) > build/signoff.log 2>&1; status=$$?; \
+signoff: eco
+	$(MAKE) gds-final FLOW_VARIANT=$(ECO_VARIANT)
+	signoff run signoff/cardamom.toml -D variant=$(ECO_VARIANT) -j $(THREADS) $(SIGNOFF_ARGS) > build/signoff.log 2>&1; status=$$?; \
 	  tail -1 build/signoff.log; \
-	  $(MAKE) -k $(OWN_CHECKS) CHECK_ODB=$(RESULTS)/6_final.odb SCAN_ODB=$(RESULTS)/6_final.odb \
-	    ODB=$(RESULTS)/6_final.odb SPEF=$(SLOW_SPEF) THREADS=$(THREADS) > build/own_checks.log 2>&1; own=$$?; \
+	  $(MAKE) -k $(OWN_CHECKS) CHECK_ODB=$(ECO_RESULTS)/6_final.odb SCAN_ODB=$(ECO_RESULTS)/6_final.odb \
+	    ODB=$(ECO_RESULTS)/6_final.odb SPEF=$(SLOW_SPEF) THREADS=$(THREADS) > build/own_checks.log 2>&1; own=$$?; \
 	  grep -E "^(PASS|FAIL|OPEN)|PASS$$|FAIL:" build/own_checks.log; \
 	  test $$status -eq 0 -a $$own -eq 0
 

@@ -9,9 +9,31 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 
 # EXTRACTED PARASITICS
 
+# OpenRCX rewrites every net's wire in its own path order. The detailed router reads a turn
+# into a point with a zero end extension (the stubs at off-grid macro and pad pins) as one
+# diagonal segment and stops with DRT-1010, so each wire is kept aside as the net's global wire
+# during extraction and put back afterwards.
 proc extract_and_report {name} {
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && ![$net isSpecial]} {
+      [odb::dbWire_create $net 1] append $wire
+    }
+  }
+
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$name.spef
+
+  foreach net [$block getNets] {
+    set kept [$net getGlobalWire]
+    if {$kept ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      [odb::dbWire_create $net] append $kept
+      odb::dbWire_destroy $kept
+    }
+  }
+
   read_spef $::env(RESULTS_DIR)/$name.spef
   report_worst_slack -max
   report_worst_slack -min
@@ -46,12 +68,18 @@ foreach net [$block getNets] {
   set old_pins([$net getName]) [net_pins $net]
 }
 
+# The route stage's layer reserves leave room for wires that the detailed router has not yet
+# drawn. Here every wire is drawn and counted as usage, so the reserves are taken off: with them,
+# the nets routed again went around the column (a load resize in an earlier trial took one net
+# from 0.18 to 0.83 pF).
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0
 global_route -start_incremental
 
 # LINK CLOCK AT THE WEST PORT REGISTERS
 # The balancing after the tree is repeated on extracted parasitics.
 
 source [file join $::env(PROJECT_FLOW_DIR) link_clock_balance.tcl]
+source [file join $::env(PROJECT_FLOW_DIR) clock_slew_repair.tcl]
 
 # REPAIR
 # Electrical limits first, then setup and hold on the extracted parasitics. The placement
@@ -63,6 +91,11 @@ source [file join $::env(PROJECT_FLOW_DIR) link_clock_balance.tcl]
 # out of this session's repair only; the committed constraints keep every check on them.
 set_false_path -to [get_ports {east_data[*] east_valid east_last}]
 
+# After read_spef no parasitics source is set, and repair_design would size the nets it changes
+# on wire-load models (EST-0027), which leaves size-1 fanout buffers on long routed wires. Those
+# nets get Steiner estimates instead. repair_timing picks its own source on a routed design.
+source [file join $::env(PROJECT_FLOW_DIR) layer_rc.tcl]
+est::set_parasitics_src placement
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
@@ -89,15 +122,10 @@ utl::info FLW 970 "routed repair changed [llength $changed] cells"
 
 # REROUTE OF CHANGED NETS
 
-# Resized cells count as moved, since their pins lie elsewhere in the new master. The detailed
-# router cannot read back its own wires at the off-grid pins of macros and pads (DRT-1010 on 48
-# such nets of run r09, none of them changed), so every net on such a pin is routed again.
+# Resized cells count as moved, since their pins lie elsewhere in the new master. Every other
+# net keeps its wire, and the detailed router leaves it alone in its first passes.
 array set touched {}
 foreach inst $changed { set touched([$inst getName]) 1 }
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master isPad]} { set touched([$inst getName]) 1 }
-}
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -120,6 +148,36 @@ foreach net [$block getNets] {
 }
 utl::info FLW 971 "$rerouted nets routed again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# DETOURS
+# Guides of the nets routed again against their pins' bounding box
+
+set detours 0
+set routed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  set guides [$net getGuides]
+  if {[llength $guides] == 0} continue
+  incr routed
+  set x_min 1e12; set y_min 1e12; set x_max -1e12; set y_max -1e12
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} continue
+    set x_min [expr {min($x_min, $x)}]; set x_max [expr {max($x_max, $x)}]
+    set y_min [expr {min($y_min, $y)}]; set y_max [expr {max($y_max, $y)}]
+  }
+  set span [expr {($x_max - $x_min) + ($y_max - $y_min)}]
+  set length 0
+  foreach guide $guides {
+    set box [$guide getBox]
+    incr length [expr {max([$box dx], [$box dy])}]
+  }
+  if {$length > 2 * $span + 100000} {
+    incr detours
+    utl::warn FLW 975 [format "%s: guides %.0f um against a pin span of %.0f um" [$net getName] [expr {$length / 1000.0}] [expr {$span / 1000.0}]]
+  }
+}
+utl::info FLW 976 "$detours of $routed nets routed again have guides over twice their pin span"
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {

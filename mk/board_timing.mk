@@ -16,10 +16,10 @@ BOARD_ENV = BOARD_SDC=constraints/$$mode.sdc BOARD_CONFIG=signoff/cardamom.toml 
 # The shell's $mode and $corner pick the session
 ifeq ($(BOARD_TIMING_ODB),)
 BOARD_INPUTS = $(SIGNOFF_OUT)/layout/final.v $(foreach corner,$(BOARD_CORNERS),$(SIGNOFF_OUT)/parasitics/$(corner).spef) \
-  $(BENCH_FIGURE) $(RESULTS)/6_final.odb
+  $(BENCH_FIGURE) $(ECO_RESULTS)/6_final.odb
 BOARD_SOURCE = BOARD_NETLIST=$(SIGNOFF_OUT)/layout/final.v BOARD_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
   sta -no_splash -exit -threads $(BOARD_THREADS)
-BOARD_LATENCY = ODB=$(RESULTS)/6_final.odb SPEF=$(SLOW_SPEF)
+BOARD_LATENCY = ODB=$(ECO_RESULTS)/6_final.odb SPEF=$(SLOW_SPEF)
 else
 BOARD_INPUTS = $(BOARD_TIMING_ODB) $(BENCH_FIGURE)
 BOARD_SOURCE = BOARD_ODB=$(abspath $(BOARD_TIMING_ODB)) BOARD_PARASITICS=$(BOARD_TIMING_PARASITICS) \

@@ -15,7 +15,8 @@ eco: final
 	$(MAKE) $(ECO_RESULTS)/6_final.gds THREADS=$(THREADS)
 
 # The flow's run target pipes its log through tee, so the stage is judged by the database it writes
-$(ECO_RESULTS)/5_2_route.odb: $(RESULTS)/5_2_route.odb $(RESULTS)/5_1_grt.sdc flow/eco.tcl
+$(ECO_RESULTS)/5_2_route.odb: $(RESULTS)/5_2_route.odb $(RESULTS)/5_1_grt.sdc flow/eco.tcl \
+  flow/clock_slew_repair.tcl flow/layer_rc.tcl flow/link_clock_balance.tcl
 	mkdir -p $(ECO_RESULTS)
 	rm -f $@
 	cp $(RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc

@@ -5,9 +5,9 @@
 # in the build and are listed in the manifest only.
 
 VIEWS ?= $(CURDIR)/build/views
-VIEWS_ODB ?= $(RESULTS)/6_final.odb
+VIEWS_ODB ?= $(ECO_RESULTS)/6_final.odb
 VIEWS_SIGNOFF ?= build/signoff/cardamom
-VIEWS_GDS ?= build/gds/$(FLOW_VARIANT)/6_final_filled.gds
+VIEWS_GDS ?= build/gds/$(ECO_VARIANT)/6_final_filled.gds
 VIEWS_OWN_LOG ?= build/own_checks.log
 VIEWS_THREADS ?= 2
 

@@ -4,9 +4,10 @@ design = "design.json"
 # A 2.1 x 2.9 mm die with 36,000 cells: every tool gets three times its usual time-out
 patience = 3
 
-# The layout's flow variant: base, or eco once the routed ECO has run (-D variant=eco)
+# The layout's flow variant: eco, the routed ECO that make signoff runs, or base for the detailed
+# route before it (-D variant=base)
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/cardamom/base/1_2_yosys.v"
