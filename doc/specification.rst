@@ -390,7 +390,7 @@ resets        each reset alone and all together in mid-traffic, at offsets acros
 capture       capture mode (``test_mode`` high from reset): OPENs at full rate, phy changes, a chip reset in traffic
 registers     reset values, access types, interrupt causes, table reads during inserts, BIST
 hash          about 485 addresses and one full set of four ways with a refused fifth
-smp           short, long, error, late and stale responses, timeouts, failed function results
+smp           short, long, error, late and stale responses, timeouts, failed function results, every slot unanswered
 lookups       header corners, own address, subtractive phy, NAA nibble, 64-bit compare, malformed messages
 stress        one-beat messages back to back over a sweep, inserts under full-rate lookups and SPI reads
 exchange      the SMP walk model's counterexamples: late answer, two quick restarts, drive moved in a walk

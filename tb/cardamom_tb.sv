@@ -1747,6 +1747,8 @@ module cardamom_tb;
       logic [31:0] status;
       logic [63:0] removed;
       logic [63:0] truncated;
+      logic [71:0] unanswered;
+      int          sends;
       power_up();
       configure(1200);
       first = add_expander(12, 4);
@@ -1894,6 +1896,31 @@ module cardamom_tb;
       walk_count_exact = 1'b1;
       wait_walk(count, 600);
       expect_register(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h08, "IRQ_STATUS after a complete walk");
+      check_routes();
+
+      // every slot taken by an unanswered DISCOVER
+      note("every slot waits on an unanswered DISCOVER: each is sent three times and the walk ends incomplete");
+      clear_behaviour();
+      for (int p = 0; p < SMP_SLOTS; p++)
+        topo.withheld[request_key(first.address, 1'b1, p)] = 3;
+      walk_baseline(count);
+      predict_walk();
+      if (walk_complete_expected)
+        board.fail("model expects a complete walk with every slot unanswered");
+      write_register(REG_CONTROL, 32'h8);
+
+      // With no slot free, a resend can go out once a quarantine ends, twice SMP_TIMEOUT after
+      // the send before it, so three sends fit in six timeouts.
+      walk_count_exact = 1'b1;
+      wait_walk(count, int'(6.0 * smp_timeout * period_ns / 1000.0) + 150);
+      for (int p = 0; p < SMP_SLOTS; p++) begin
+        unanswered = request_key(first.address, 1'b1, p);
+        sends = topo.seen.exists(unanswered) ? topo.seen[unanswered] : 0;
+        if (sends != 3)
+          board.fail($sformatf("unanswered DISCOVER to %h phy %0d sent %0d times, expected a send and two resends",
+                               first.address, p, sends));
+      end
+      expect_register(REG_IRQ_STATUS, 32'hFFFF_FFF7, 32'h02, "IRQ_STATUS after every slot went unanswered");
       check_routes();
       drain();
       probe_devices();
