@@ -3,7 +3,7 @@ Cardamom-ERT hand-off
 
 Cardamom-ERT is the route-table engine of a SAS drive-shelf expander, one flat chip in IHP SG13G2 with a 67-pad ring in a 68-lead QFN. It answers every OPEN from the link-layer device on the west bus with a one-beat decision on the east bus, and keeps its route tables by walking the attached expanders with SMP requests. These notes are for the teams that take the chip on: packaging, board design and test. The behaviour at the pins is specified in Cardamom-ERT interface, and the design in Cardamom-ERT specification. We do not repeat either here.
 
-**The design is not signed off.** The figures below come from run r10, the latest ``make signoff`` from a clean checkout, and will be replaced by those of the release run. Every measured figure in these notes is in the table under Figures of run r10.
+**The design is not signed off.** These notes go with release 1.0, the layout of run r13 (``make signoff`` from a clean checkout of commit 29cf795, recorded in ``runs/r13.rst``). Every measured figure in these notes is in the table under Figures of run r13.
 
 What is delivered
 -----------------
@@ -11,7 +11,7 @@ What is delivered
 ================================ ====================================================== ===========================
 Item                             Where                                                  Committed
 ================================ ====================================================== ===========================
-GDS with seal ring and fill      ``build/gds/base/6_final_filled.gds``                  no, checksum in the manifest
+GDS with seal ring and fill      ``build/gds/eco/6_final_filled.gds``                   no, checksum in the manifest
 Pad map and pad table            Cardamom-ERT pad map                                   yes
 Board timing per interface       Cardamom-ERT board timing                              yes
 Pad-to-pad latency               ``make check-latency``, in Cardamom-ERT board timing   yes
@@ -32,7 +32,7 @@ Rebuilding from a clean checkout
 
 The tools are those listed in the README. Three make targets rebuild everything:
 
-#. ``make signoff THREADS=8`` runs the flow to the routed database, finishes the GDS (``make gds-final FLOW_VARIANT=base``), runs ``signoff run signoff/cardamom.toml`` and then the project's own checks into ``build/own_checks.log``. It takes several hours, most of them in detailed routing.
+#. ``make signoff THREADS=8`` runs the flow to the routed database, the routed ECO on its extracted parasitics (flow variant ``eco``), finishes the GDS (``make gds-final FLOW_VARIANT=eco``), runs ``signoff run signoff/cardamom.toml`` and then the project's own checks into ``build/own_checks.log``. It took 2 hours 19 minutes on eight threads in run r13.
 #. ``make views`` writes the hand-off views into ``build/views`` from that run: the final database, sign-off's netlist, extraction and report, and the GDS. It stops when an input is missing, when sign-off's report records a different checksum for the database, the GDS or an SDC than the files now have, and when its netlists differ from the ones that sign-off wrote. ``make views-commit`` copies the committed part into ``views/``.
 #. ``make board-timing-doc BOARD_TIMING_RUN=rNN`` writes the board timing tables from sign-off's flat netlist and extraction.
 
@@ -41,22 +41,16 @@ The Liberty models are written one corner per session with only that corner's Li
 Sign-off verdict
 ----------------
 
-Run r10 ended ``SIGNOFF OPEN``: 21 checks pass, and every miss is on the pending list. Only ``SIGNOFF PASS`` is a sign-off. ``make signoff`` itself fails because two own checks miss (utilization and insertion delay). The open items of ``signoff/pending`` are:
+Run r13 ended ``SIGNOFF OPEN``: 24 checks pass, DRC and LVS are clean and the detailed route ends with no violation. Only ``SIGNOFF PASS`` is a sign-off. ``make signoff`` itself exits non-zero, because sign-off is not ``PASS`` and one own check (utilization) misses. The open items of ``signoff/pending`` are:
 
 ================================ ==========================================================================================
 Key                              What is open and why
 ================================ ==========================================================================================
-``cardamom:routing``             Router violations and shorts left on the finished layout, mostly in one corner of the west strip and at the upper hash channel's west mouth.
 ``cardamom:routing:top_layer``   Fault of the sign-off command: it counts the bond-pad ports of the 47 signal pad nets on TopMetal2 as routing above Metal5. ``check-signal-layers`` stands in and passes.
-``cardamom:slack``               Functional setup at the slow corner (the regfile's read path from the route store), hold into SRAM data inputs at the fast corner, and shift-mode hold from ``east_tx`` to ``east_data``. No repair has run on routed parasitics.
-``cardamom:electrical``          Slew and capacitance on nets that join several channels or cross the SRAM column, where repair cannot place buffers over the macros.
-``cardamom:clocks``              Clock pins over the 150 ps slew limit at the typical corner. Every port-skew item passes.
-``cardamom:antenna``             Nets over the antenna ratio after the diodes of the detailed route.
-``cardamom:lvs``                 Shorts where the detailed route left wires crossing, one of them VDD to VSS at a cell in the east strip.
-``cardamom:drc``                 Four spacing rules, at the router's leftover violations. Every density rule passes.
-``floorplan_utilization``        Utilization above the specification's 54% after the tree, repair and antenna diodes were added to the fixed outline.
-``clock_insertion``              Core clock insertion delay above the specification's 3.5 ns. The tree is the builder's, not the planned trunk.
-``routing_overflow``             Global-route overflow at the ends of the hash channels and over the macros' edges.
+``cardamom:slack``               Functional setup at the slow corner on paths strung along the SRAM column (the SRAM BIST compares, the attach table's phy-change flag and the register file's read path), and a small recovery miss from the core reset synchronizer into the hash bank. Hold is met in both modes at every corner.
+``cardamom:electrical``          Slew and capacitance at the slow corner on long nets behind small placement repair buffers, mostly along the SRAM column.
+``cardamom:antenna``             Nets over the antenna ratio left after the routed ECO's antenna rounds.
+``floorplan_utilization``        Utilization below the specification's 54% band on the fixed outline: the planned clock trunk needs smaller tree buffers than the builder's tree that set the outline.
 ================================ ==========================================================================================
 
 Operation
@@ -111,30 +105,30 @@ BIST runs March C- over all nine SRAMs while the core is held in reset (Cardamom
 
 SPI frames are mode 0, most significant bit first, with a command byte (bit 7 set for a read) and 32 data bits. A read frame has 8 dummy clocks before its data (Cardamom-ERT interface, section Registers).
 
-Figures of run r10
+Figures of run r13
 ------------------
 
 ================================================ ====================== ==================================================
-Figure                                           Specification          Run r10
+Figure                                           Specification          Run r13
 ================================================ ====================== ==================================================
 Lookup rate, sustained run                       5.0 link cycles        5.000
-Latency, pad to pad (RTL figure)                 13 core cycles         12.02, 102.26 ns (11.17)
-Setup, slow corner, extracted                    0 ns                   -5.06 ns, 437 endpoints, typical +0.56 ns
-Hold, functional, fast corner                    0 ns                   -0.12 ns, 14 endpoints
-Hold, shift mode                                 0 ns                   -0.55 ns at ``east_data``
-Pins over the slew and capacitance limits        none                   1,030 and 356
-Clock pins over 150 ps, typical                  none                   15
-Router violations after sign-off                 none                   377, 122 of them shorts
-DRC                                              clean                  4 rules, 54 markers
-LVS                                              clean                  22 shorts
-Antenna                                          clean                  21 nets, worst ratio 207.7 of 200
-Global-route overflow                            none                   627
-Utilization of the free core area                54%                    55.2%
-Core clock insertion delay                       3.5 ns                 3.68 ns
-Power in the sustained run                       (not bounded)          76.4 mW
-Static IR drop, VDD and VSS                      3% per rail            0.16% and 0.18%
-Grid and pad current density                     technology LEF limit   0.330 of the limit
-Scan chain lengths (chains 0 to 3)               within 2%              1687, 1686, 1687, 1684
+Latency, pad to pad (RTL figure)                 13 core cycles         11.99, 102.06 ns (11.17)
+Setup, slow corner, extracted                    0 ns                   -1.70 ns, 86 endpoints (typical +1.97 ns)
+Recovery, slow corner, extracted                 0 ns                   -0.016 ns, 8 endpoints
+Hold, both modes, every corner                   0 ns                   +0.003 ns
+Pins over the slew and capacitance limits        none                   102 and 102 (slow), 8 and 35 (typical)
+Clock pins over 150 ps, typical                  none                   0 (worst 126 ps)
+Router violations                                none                   0
+DRC                                              clean                  clean
+LVS                                              clean                  clean
+Antenna                                          clean                  1 net, ratio 357.7 of 200
+Global-route overflow                            none                   0
+Utilization of the free core area                54%                    50.57%
+Core clock insertion delay                       3.5 ns                 3.378 ns
+Power in the sustained run                       (not bounded)          65.1 mW
+Static IR drop, VDD and VSS                      3% per rail            0.064% and 0.075%
+Grid and pad current density                     technology LEF limit   0.143 of the limit
+Scan chain lengths (chains 0 to 3)               within 2%              1688, 1685, 1687, 1684
 ================================================ ====================== ==================================================
 
 The IR drop is sign-off's static analysis at the power of the sustained run, fed from the pads. The current density is ``check-current`` on sign-off's current files. ``make views`` writes the same figures of the release run into ``build/views/summary.txt``.
@@ -142,21 +136,18 @@ The IR drop is sign-off's static analysis at the power of the sustained run, fed
 Known limits
 ------------
 
-- The chip misses setup at the slow corner by 5 ns, so at 117.5 MHz it is only expected to work near the typical corner. The worst paths cross the SRAM column, where no repeater can be placed.
-- LVS reports a short between VDD and VSS, and routing leaves shorts. A GDS with these faults must not be taped out.
-- Shift-mode hold misses by up to 0.55 ns from ``east_tx``'s beat registers into the east output registers at the ends of the chains, so a shift may lose bits there on silicon. The scan shift check simulates without delays and does not show it.
+- The chip misses setup at the slow corner by 1.70 ns, so at 117.5 MHz it is only expected to work at the typical corner and faster (setup at typical: +1.97 ns). The worst paths run along the SRAM column through chains of small repair buffers.
 - The Liberty models have no timing arcs for the east bus (``east_clk``, ``east_data``, ``east_valid``, ``east_last``). OpenSTA's model writer makes clock-to-output arcs only from clocks defined on a port, and the east bus is launched by ``dec_clk_q``, defined on a buffer inside the chip. Board timing of the east bus is therefore taken from the board timing tables only.
 - The LEF abstract has pins on the bond pads of the signal pads only. The supply pads are not ports of the layout, and their positions are in the pad map.
-- The routed ECO stage has never completed (below).
+- No scan DEF or STIL file is written, and simultaneous switching on the east row's IOVss placement was not analysed.
 
 Later changes: the routed ECO
 -----------------------------
 
-A change after release is made as an ECO on the routed database, and the frozen RTL and scripts stay as they are, so that make still rebuilds the released database.
+The routed ECO is a stage of ``make signoff``. ``flow/eco.tcl`` reads the routed database of the base variant, extracts parasitics, repairs slew, capacitance, setup and hold on them, and repairs the clock pin slew behind the link clock's delay cells. It legalizes only new and resized cells while the rest are locked, removes the wires of every net whose pins changed or moved, and routes them again with an incremental global route and the detailed router, which keeps every other wire in its first passes. Three antenna rounds follow. The result is the detailed route of the flow variant ``eco``, whose fill, report and GDS stages are ORFS's own. In run r13 it routed 470 nets again and took 44 minutes.
 
-- ``make eco`` runs ``flow/eco.tcl`` on the routed database of the base variant. It extracts parasitics, repairs slew, capacitance, setup and hold, legalizes only new and resized cells while the rest are locked, removes the wires of every net whose pins changed or moved, and routes them again. The result becomes the detailed route of the flow variant ``eco``, whose fill, report and GDS stages are ORFS's own.
-- ``make gds-final FLOW_VARIANT=eco`` finishes its GDS, ``signoff run signoff/cardamom.toml -D variant=eco`` judges it, and ``make views FLOW_VARIANT=eco`` writes its views.
+A later change is made the same way on the released database, so that make still rebuilds the released layout:
+
+- A timing or electrical fix is a change to the ECO's repair, run again by ``make signoff``.
 - A functional change goes in as a patch in ``eco/`` that make applies to a copy of the RTL and tests. A script then copies the changed registers' cones into the routed database, and the change gets its own sign-off configuration with the same limits, a ``[frozen]`` table and its own targets. Neither the patch folder nor such a script exists yet.
 - A metal-only change needs spare cells, and the layout has none.
-
-On run r09's database the ECO's detailed route rerouted the whole design and was stopped with 675,528 violations at 80% of its first pass (run r10's record). ``make signoff`` does not use it.

@@ -91,11 +91,9 @@ $(VIEWS)/spef/%.spef.gz: $(VIEWS_SIGNOFF)/parasitics/%.spef
 	gzip -n -c $< > $@
 
 # GDS
-# make signoff builds the database of the base variant and then its finished GDS. The eco variant
-# is routed by make eco.
+# make signoff builds the routed ECO's database and its finished GDS
 
-VIEWS_DATABASE_TARGET = $(if $(filter eco,$(FLOW_VARIANT)),eco,final)
-VIEWS_GDS_COMMAND = make $(VIEWS_DATABASE_TARGET) THREADS=8 && make gds-final FLOW_VARIANT=$(FLOW_VARIANT)
+VIEWS_GDS_COMMAND = make eco THREADS=8 && make gds-final FLOW_VARIANT=$(ECO_VARIANT)
 
 $(VIEWS)/gds/$(VIEWS_TOP).gds.sha256: $(VIEWS_GDS)
 	mkdir -p $(dir $@)
