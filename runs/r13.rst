@@ -80,7 +80,7 @@ Commit 09732af adds a case to the bench's smp run in which every SMP slot waits 
 What was not run
 ----------------
 
-The fitted layer RC in the whole flow has no routed sign-off (trial rcfit was stopped at its detailed route). ``signoff run --release`` was run on this run's results and its verdict is given in the README. Netlists, SPEF and the GDS of this run are built by ``make views`` but not committed; their checksums are in ``views/MANIFEST``.
+The fitted layer RC in the whole flow has no routed sign-off (trial rcfit was stopped at its detailed route). ``signoff run signoff/cardamom.toml --release`` on this run's results said ``SIGNOFF FAIL``: 25 checks pass, and routing (the 'tool:' row), antenna, slack and electrical fail, since the release bars allow nothing open. Netlists, SPEF and the GDS of this run are built by ``make views`` but not committed; their checksums are in ``views/MANIFEST``.
 
 
 The routed ECO
