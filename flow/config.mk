@@ -32,6 +32,15 @@ export DONT_USE_CELLS = sg13g2_IOPadIn sg13g2_IOPadOut4mA sg13g2_IOPadOut16mA sg
                         sg13g2_IOPadTriOut4mA sg13g2_IOPadTriOut16mA sg13g2_IOPadTriOut30mA \
                         sg13g2_IOPadInOut4mA sg13g2_IOPadInOut16mA sg13g2_IOPadInOut30mA sg13g2_IOPadAnalog
 
+# LAYER RC
+# Every stage estimates wires with the kit's per-layer values, except that Metal2 to Metal5 and the
+# vias carry values fitted to the slow-corner extraction of a routed database (flow/layer_rc.tcl).
+# The kit's Metal5 capacitance is 2.4 times too low, and placement repair left size-1 buffers on
+# long nets that sign-off then saw as slow: on run r12's floorplan the routed database before the
+# ECO read -3.03 ns with the kit's values and -1.32 ns with these (extracted, nominal capacitance),
+# for 2.2% more cell area and a global route still without overflow (trial rcfit).
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
 # SYNTHESIS
 
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))

@@ -34,26 +34,49 @@ proc extract_and_report {name} {
     }
   }
 
-  read_spef $::env(RESULTS_DIR)/$name.spef
+  # Sign-off reads the slow corner's capacitance 12% over the extraction and the fast corner's 12%
+  # under it (the capacitance unit of its SPEF for each corner). Read with the nominal extraction at
+  # both corners, the trial on run r12's database saw -0.96 ns where sign-off found -1.70 ns, and
+  # repair left pins over their limits. Each corner here reads a copy whose unit says the same.
+  set in [open $::env(RESULTS_DIR)/$name.spef r]
+  set text [read $in]
+  close $in
+  foreach {corner unit} {slow 1.12 fast 0.88} {
+    set file $::env(RESULTS_DIR)/${name}_$corner.spef
+    set out [open $file w]
+    puts -nonewline $out [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $unit PF"]
+    close $out
+    read_spef -corner $corner $file
+  }
+  unset text
   report_worst_slack -max
   report_worst_slack -min
+  report_tns
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
 define_process_corner -ext_model_index 0 X
 extract_and_report 5_2_eco_before
 
-# SNAPSHOT
-# Each net's pins and each cell's master and position are kept, so that only what the repair
-# touched is legalized and routed again.
+# Recovery and removal checks are judged at sign-off and are kept on in this session's timer.
+set ::sta_recovery_removal_checks_enabled 1
 
-set block [ord::get_db_block]
-array set old_master {}
-array set old_location {}
-foreach inst [$block getInsts] {
-  set old_master([$inst getName]) [[$inst getMaster] getName]
-  set old_location([$inst getName]) [$inst getLocation]
-}
+# The route stage's layer reserves leave room for wires that the detailed router has not yet
+# drawn. Here every wire is drawn and counted as usage, so the reserves are taken off: with them,
+# the nets routed again went around the column (a load resize in an earlier trial took one net
+# from 0.18 to 0.83 pF).
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0
+
+# With both corners in one session the forwarded east_clk gets a latency that mixes them (slow
+# data against a fast strobe), so the east outputs read setup and hold misses here that sign-off,
+# one corner at a time, does not (run r09: hold -1.96 ns here, none at sign-off). They are left
+# out of this session's repair only; the committed constraints keep every check on them.
+set_false_path -to [get_ports {east_data[*] east_valid east_last}]
+
+# Removing a buffer joins two nets, one of them still routed, and the incremental global route
+# then stops with GRT-0703 (no route segment at the pin); trials T1 and T3 on run r12's database
+# stopped there, T4 without buffer removal went through. The ECO adds and resizes only.
+set ::env(SKIP_BUFFER_REMOVAL) 1
 
 proc net_pins {net} {
   set pins {}
@@ -62,128 +85,179 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-array set old_pins {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set old_pins([$net getName]) [net_pins $net]
-}
-
-# The route stage's layer reserves leave room for wires that the detailed router has not yet
-# drawn. Here every wire is drawn and counted as usage, so the reserves are taken off: with them,
-# the nets routed again went around the column (a load resize in an earlier trial took one net
-# from 0.18 to 0.83 pF).
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0
-global_route -start_incremental
-
-# LINK CLOCK AT THE WEST PORT REGISTERS
-# The balancing after the tree is repeated on extracted parasitics.
-
-source [file join $::env(PROJECT_FLOW_DIR) link_clock_balance.tcl]
-source [file join $::env(PROJECT_FLOW_DIR) clock_slew_repair.tcl]
-
-# REPAIR
-# Electrical limits first, then setup and hold on the extracted parasitics. The placement
-# estimate saw straight wires over the macros, so long nets need buffers only routing shows.
-
-# With both corners in one session the forwarded east_clk gets a latency that mixes them (slow
-# data against a fast strobe), so the east outputs read setup and hold misses here that sign-off,
-# one corner at a time, does not (run r09: hold -1.96 ns here, none at sign-off). They are left
-# out of this session's repair only; the committed constraints keep every check on them.
-set_false_path -to [get_ports {east_data[*] east_valid east_last}]
-
-# After read_spef no parasitics source is set, and repair_design would size the nets it changes
-# on wire-load models (EST-0027), which leaves size-1 fanout buffers on long routed wires. Those
-# nets get Steiner estimates instead. repair_timing picks its own source on a routed design.
-source [file join $::env(PROJECT_FLOW_DIR) layer_rc.tcl]
-est::set_parasitics_src placement
-repair_design_helper
-repair_timing_helper -setup
-repair_timing_helper -hold
-
-# LEGALIZATION OF CHANGED CELLS
-# Cells that the repair left alone are locked, so that detailed placement moves only new and
-# resized cells.
-
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![info exists old_master($name)] || $old_master($name) ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-utl::info FLW 970 "routed repair changed [llength $changed] cells"
-
-# REROUTE OF CHANGED NETS
-
-# Resized cells count as moved, since their pins lie elsewhere in the new master. Every other
-# net keeps its wire, and the detailed router leaves it alone in its first passes.
-array set touched {}
-foreach inst $changed { set touched([$inst getName]) 1 }
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  set moved 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set inst_name [$inst getName]
-    if {[info exists touched($inst_name)] || ![info exists old_location($inst_name)] ||
-        $old_location($inst_name) ne [$inst getLocation]} {
-      set moved 1
-      break
-    }
-  }
-  if {$moved || ![info exists old_pins($name)] || $old_pins($name) ne [net_pins $net]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr rerouted
-  }
-}
-utl::info FLW 971 "$rerouted nets routed again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# DETOURS
-# Guides of the nets routed again against their pins' bounding box
-
-set detours 0
-set routed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-  set guides [$net getGuides]
-  if {[llength $guides] == 0} continue
-  incr routed
-  set x_min 1e12; set y_min 1e12; set x_max -1e12; set y_max -1e12
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} continue
-    set x_min [expr {min($x_min, $x)}]; set x_max [expr {max($x_max, $x)}]
-    set y_min [expr {min($y_min, $y)}]; set y_max [expr {max($y_max, $y)}]
-  }
-  set span [expr {($x_max - $x_min) + ($y_max - $y_min)}]
-  set length 0
-  foreach guide $guides {
-    set box [$guide getBox]
-    incr length [expr {max([$box dx], [$box dy])}]
-  }
-  if {$length > 2 * $span + 100000} {
-    incr detours
-    utl::warn FLW 975 [format "%s: guides %.0f um against a pin span of %.0f um" [$net getName] [expr {$length / 1000.0}] [expr {$span / 1000.0}]]
-  }
-}
-utl::info FLW 976 "$detours of $routed nets routed again have guides over twice their pin span"
-
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-detailed_route {*}$route_args
+
+# REPAIR ROUND
+# Repair on the extracted parasitics, legalization of what changed, and an incremental global and
+# detailed route of the nets whose cells or pins changed. The nets routed again can take detours
+# around the column that the repair's estimate did not see, so a second round repairs them on
+# their own extraction.
+
+proc repair_round {round} {
+  set block [ord::get_db_block]
+
+  # Snapshot: each cell's master and position and each net's pins, so that only what the repair
+  # touched is legalized and routed again.
+  array set old_master {}
+  array set old_location {}
+  foreach inst [$block getInsts] {
+    set old_master([$inst getName]) [[$inst getMaster] getName]
+    set old_location([$inst getName]) [$inst getLocation]
+  }
+  array set old_pins {}
+  array set old_net_of_pin {}
+  array set old_guides {}
+  array set old_parents {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set old_pins($name) [net_pins $net]
+    foreach pin $old_pins($name) { set old_net_of_pin($pin) $name }
+  }
+
+  global_route -start_incremental
+
+  # The link clock balancing after the tree and the clock pin slew repair are repeated on extracted
+  # parasitics in the first round.
+  if {$round == 0} {
+    uplevel #0 [list source [file join $::env(PROJECT_FLOW_DIR) link_clock_balance.tcl]]
+    uplevel #0 [list source [file join $::env(PROJECT_FLOW_DIR) clock_slew_repair.tcl]]
+  }
+
+  # Electrical limits first, then setup and hold. After read_spef no parasitics source is set, and
+  # repair_design would size the nets it changes on wire-load models (EST-0027), which leaves
+  # size-1 fanout buffers on long routed wires. Changed nets get Steiner estimates with the fitted
+  # layer RC instead; every other net keeps its extraction.
+  uplevel #0 [list source [file join $::env(PROJECT_FLOW_DIR) layer_rc.tcl]]
+  est::set_parasitics_src placement
+  repair_design_helper
+  repair_timing_helper -setup
+  repair_timing_helper -hold
+
+  # Legalization of changed cells: cells that the repair left alone are locked, so that detailed
+  # placement moves only new and resized cells.
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists old_master($name)] || $old_master($name) ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+  utl::info FLW 970 "round $round: routed repair changed [llength $changed] cells"
+
+  # Reroute of changed nets. Resized cells count as moved, since their pins lie elsewhere in the
+  # new master. Every other net keeps its wire, and the detailed router leaves it alone in its
+  # first passes.
+  array set touched {}
+  foreach inst $changed { set touched([$inst getName]) 1 }
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set moved 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set inst_name [$inst getName]
+      if {[info exists touched($inst_name)] || ![info exists old_location($inst_name)] ||
+          $old_location($inst_name) ne [$inst getLocation]} {
+        set moved 1
+        break
+      }
+    }
+    if {$moved || ![info exists old_pins($name)] || $old_pins($name) ne [net_pins $net]} {
+      # The nets that its pins were on before the repair (itself, or the net that a new buffer
+      # split), whose guides are read before the global route replaces them
+      set parents {}
+      foreach pin [net_pins $net] {
+        if {[info exists old_net_of_pin($pin)]} { lappend parents $old_net_of_pin($pin) }
+      }
+      set old_parents($name) [lsort -unique $parents]
+      foreach parent $old_parents($name) {
+        if {[info exists old_guides($parent)]} continue
+        set parent_net [$block findNet $parent]
+        set kept {}
+        if {$parent_net ne "NULL"} {
+          foreach guide [$parent_net getGuides] {
+            set box [$guide getBox]
+            lappend kept [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+          }
+        }
+        set old_guides($parent) $kept
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      incr rerouted
+    }
+  }
+  utl::info FLW 971 "round $round: $rerouted nets routed again"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
+
+  # Detours: guides of the nets routed again against their pins' bounding box
+  set detours 0
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    set guides [$net getGuides]
+    if {[llength $guides] == 0} continue
+    incr routed
+    set x_min 1e12; set y_min 1e12; set x_max -1e12; set y_max -1e12
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} continue
+      set x_min [expr {min($x_min, $x)}]; set x_max [expr {max($x_max, $x)}]
+      set y_min [expr {min($y_min, $y)}]; set y_max [expr {max($y_max, $y)}]
+    }
+    set span [expr {($x_max - $x_min) + ($y_max - $y_min)}]
+    set length 0
+    foreach guide $guides {
+      set box [$guide getBox]
+      incr length [expr {max([$box dx], [$box dy])}]
+    }
+    if {$length > 2 * $span + 100000} {
+      incr detours
+      utl::warn FLW 975 [format "%s: guides %.0f um against a pin span of %.0f um" [$net getName] [expr {$length / 1000.0}] [expr {$span / 1000.0}]]
+    }
+  }
+  utl::info FLW 976 "round $round: $detours of $routed nets routed again have guides over twice their pin span"
+
+  # The incremental global route sends many of these nets far around (trial T4 on run r12's
+  # database: 224 of 724 with guides over twice their pin span, and a net whose pins had not
+  # changed went from 223 to 1,082 fF), while the database still holds each net's guides from the
+  # route stage. The guides of the nets that its pins were on before are added to each net's new
+  # ones, so that the detailed router can keep to the old path where it still fits.
+  set kept_nets 0
+  foreach name [array names old_parents] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set added 0
+    foreach parent $old_parents($name) {
+      foreach guide $old_guides($parent) {
+        lassign $guide layer via_layer x0 y0 x1 y1 congested
+        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+        incr added
+      }
+    }
+    if {$added} { incr kept_nets }
+  }
+  utl::info FLW 977 "round $round: old guides added beside the new ones on $kept_nets nets"
+
+  detailed_route {*}$::route_args
+}
+
+for {set round 0} {$round < $::env(ECO_REPAIR_ROUNDS)} {incr round} {
+  if {$round > 0} { extract_and_report 5_2_eco_round$round }
+  repair_round $round
+}
 
 # ANTENNAS
 # Each round of diodes reroutes only the nets that received one.

@@ -5,7 +5,11 @@
 
 ECO_VARIANT = eco
 ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/cardamom/$(ECO_VARIANT)
-ECO_ANTENNA_ROUNDS ?= 3
+# Antenna rounds stop as soon as none is left; run r13 stopped at three with one net over the
+# ratio (151, 12, 2, then 1). Two repair rounds: the second repairs what the nets routed again in
+# the first show on their own extraction.
+ECO_ANTENNA_ROUNDS ?= 6
+ECO_REPAIR_ROUNDS ?= 2
 ORFS_ECO := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
             FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(THREADS)
 
@@ -21,7 +25,7 @@ $(ECO_RESULTS)/5_2_route.odb: $(RESULTS)/5_2_route.odb $(RESULTS)/5_1_grt.sdc fl
 	rm -f $@
 	cp $(RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
-	  ECO_FROM=$(FLOW_VARIANT) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS)
+	  ECO_FROM=$(FLOW_VARIANT) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS)
 	test -s $@
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_2_route.odb
