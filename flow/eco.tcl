@@ -85,6 +85,83 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+# Sign-off counts antenna diodes as capacitance and not as fanout, but the resizer counts them as
+# loads. In run r14 the ECO found 25 such nets over the fanout limit of 8 that sign-off passed, and
+# repair_design split them with size-1 buffers (one register-file read path went from -0.79 to
+# -1.96 ns). Those nets are marked do-not-touch while repair_design runs.
+proc diode_fanout_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    set loads 0
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      incr loads
+      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} { incr diodes }
+    }
+    if {$diodes > 0 && $loads > 8 && $loads - $diodes <= 8} { lappend nets $net }
+  }
+  return $nets
+}
+
+proc limit_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+  }
+  return [lsort -unique $pins]
+}
+
+# Electrical repair by sizing. An equivalent cell swap keeps the nets' extracted parasitics, while
+# repair_design judges nets on its own estimate: in run r14 it left every slew and capacitance
+# violation of the routed database in place (place17713, a buf_1 on 0.36 pF, among them). Each
+# pass moves the driver of every violating pin one size up; drivers with no larger size are
+# returned for buffering.
+proc size_for_limits {passes} {
+  set block [ord::get_db_block]
+  set unsized {}
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set drivers {}
+    foreach pin [limit_violators] {
+      # The timer prints bus bits bare, the database keeps them escaped
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" && [regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name]} {
+        set iterm [$block findITerm "[string map [list {[} {\[} {]} {\]}] $inst_name]/$term_name"]
+      }
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      foreach candidate [[$iterm getNet] getITerms] {
+        if {[$candidate isOutputSignal]} { lappend drivers [[$candidate getInst] getName] }
+      }
+    }
+    set drivers [lsort -unique $drivers]
+    set resized 0
+    foreach name $drivers {
+      set inst [$block findInst $name]
+      if {![regexp {^(sg13g2_.*)_([0-9]+)$} [[$inst getMaster] getName] -> base size]} continue
+      set larger {}
+      foreach cell [get_lib_cells */${base}_*] {
+        if {[regexp "^${base}_(\[0-9\]+)\$" [get_name $cell] -> other] && $other > $size} {
+          lappend larger $other
+        }
+      }
+      if {[llength $larger] == 0} {
+        lappend unsized $name
+        continue
+      }
+      set next [lindex [lsort -integer -unique $larger] 0]
+      $inst swapMaster [[ord::get_db] findMaster ${base}_$next]
+      incr resized
+    }
+    utl::info FLW 980 "limit sizing pass $pass: [llength $drivers] drivers, $resized resized"
+    if {$resized == 0} break
+  }
+  return [lsort -unique $unsized]
+}
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
@@ -96,7 +173,7 @@ if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
 # around the column that the repair's estimate did not see, so a second round repairs them on
 # their own extraction.
 
-proc repair_round {round} {
+proc repair_round {round mode} {
   set block [ord::get_db_block]
 
   # Snapshot: each cell's master and position and each net's pins, so that only what the repair
@@ -127,14 +204,45 @@ proc repair_round {round} {
     uplevel #0 [list source [file join $::env(PROJECT_FLOW_DIR) clock_slew_repair.tcl]]
   }
 
-  # Electrical limits first, then setup and hold. After read_spef no parasitics source is set, and
+  # Sizing on the extraction: electrical limits, then setup by sizing and pin swaps alone
+  set unsized [size_for_limits 4]
+  repair_timing_helper -setup -skip_buffering -skip_gate_cloning
+  report_worst_slack -max
+  report_tns
+
+  # Buffering on estimates, in a full round only. After read_spef no parasitics source is set, and
   # repair_design would size the nets it changes on wire-load models (EST-0027), which leaves
   # size-1 fanout buffers on long routed wires. Changed nets get Steiner estimates with the fitted
-  # layer RC instead; every other net keeps its extraction.
-  uplevel #0 [list source [file join $::env(PROJECT_FLOW_DIR) layer_rc.tcl]]
-  est::set_parasitics_src placement
-  repair_design_helper
-  repair_timing_helper -setup
+  # layer RC instead; every other net keeps its extraction. A driver with no larger size and a
+  # violation left, such as the size-1 XNOR that drove 0.24 pF in run r14, gets a buffer beside it.
+  if {$mode eq "full"} {
+    uplevel #0 [list source [file join $::env(PROJECT_FLOW_DIR) layer_rc.tcl]]
+    est::set_parasitics_src placement
+    set buffer_cell [lindex [get_lib_cells */sg13g2_buf_4] 0]
+    set count 0
+    foreach name $unsized {
+      set inst [$block findInst $name]
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        lassign [$iterm getAvgXY] found x y
+        # Without explicit names insert_buffer crashes in the database's name uniquifier
+        if {[catch {insert_buffer -buffer_cell $buffer_cell -net [get_nets [[$iterm getNet] getName]] \
+              -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+              -buffer_name eco${round}_limit$count -net_name eco${round}_limit_net$count} message]} {
+          utl::warn FLW 981 "round $round: no buffer after [$iterm getName]: $message"
+        } else {
+          utl::info FLW 979 "round $round: buffer after [$iterm getName]"
+        }
+        incr count
+      }
+    }
+    set held [diode_fanout_nets]
+    foreach net $held { $net setDoNotTouch 1 }
+    utl::info FLW 978 "round $round: [llength $held] nets over the fanout limit only by their diodes held"
+    repair_design_helper
+    foreach net $held { $net setDoNotTouch 0 }
+    repair_timing_helper -setup
+  }
   repair_timing_helper -hold
 
   # Legalization of changed cells: cells that the repair left alone are locked, so that detailed
@@ -256,16 +364,27 @@ proc repair_round {round} {
 
 for {set round 0} {$round < $::env(ECO_REPAIR_ROUNDS)} {incr round} {
   if {$round > 0} { extract_and_report 5_2_eco_round$round }
-  repair_round $round
+  repair_round $round full
 }
 
 # ANTENNAS
 # Each round of diodes reroutes only the nets that received one.
 
-for {set round 0} {$round < $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
-  if {![repair_antennas]} break
-  detailed_route {*}$route_args
+proc antenna_rounds {} {
+  for {set round 0} {$round < $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
+    if {![repair_antennas]} break
+    detailed_route {*}$::route_args
+  }
 }
+antenna_rounds
+
+# SIZING ROUND
+# The last routes and diodes change loads again, so a last round sizes on their extraction and
+# routes only the nets of resized and new cells.
+
+extract_and_report 5_2_eco_sizing
+repair_round $::env(ECO_REPAIR_ROUNDS) sizing
+antenna_rounds
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # RESULT

@@ -6,8 +6,9 @@
 ECO_VARIANT = eco
 ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/cardamom/$(ECO_VARIANT)
 # Antenna rounds stop as soon as none is left; run r13 stopped at three with one net over the
-# ratio (151, 12, 2, then 1). Two repair rounds: the second repairs what the nets routed again in
-# the first show on their own extraction.
+# ratio (151, 12, 2, then 1). Two full repair rounds: the second repairs what the nets routed again
+# in the first show on their own extraction. A sizing round and a second set of antenna rounds
+# follow them.
 ECO_ANTENNA_ROUNDS ?= 6
 ECO_REPAIR_ROUNDS ?= 2
 ORFS_ECO := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
