@@ -127,11 +127,7 @@ proc size_for_limits {passes} {
   for {set pass 0} {$pass < $passes} {incr pass} {
     set drivers {}
     foreach pin [limit_violators] {
-      # The timer prints bus bits bare, the database keeps them escaped
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL" && [regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name]} {
-        set iterm [$block findITerm "[string map [list {[} {\[} {]} {\]}] $inst_name]/$term_name"]
-      }
+      set iterm [find_iterm $pin]
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
       foreach candidate [[$iterm getNet] getITerms] {
         if {[$candidate isOutputSignal]} { lappend drivers [[$candidate getInst] getName] }
@@ -160,6 +156,67 @@ proc size_for_limits {passes} {
     if {$resized == 0} break
   }
   return [lsort -unique $unsized]
+}
+
+# The timer prints bus bits bare, the database keeps them escaped
+proc find_iterm {pin} {
+  set block [ord::get_db_block]
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL" && [regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name]} {
+    set iterm [$block findITerm "[string map [list {[} {\[} {]} {\]}] $inst_name]/$term_name"]
+  }
+  return $iterm
+}
+
+# Drive buffers on the extraction. In run r15 the last misses were size-1 gates with no larger
+# size (a22oi_1, nand4_1, o21ai_1, xnor2_1) and size-2 flops, each driving a wire of 300 to 500 um
+# on its own: 0.8 to 2.4 ns a stage at the slow corner, which sizing cannot shorten and which
+# repair_timing left in place. On each path within the margin of failing, every such driver whose
+# own delay exceeds ECO_DRIVE_DELAY gets a buffer beside it, which then drives the long wire.
+# Returns the drivers that received one.
+proc drive_buffers {round} {
+  set buffer_4 [lindex [get_lib_cells */sg13g2_buf_4] 0]
+  set buffer_8 [lindex [get_lib_cells */sg13g2_buf_8] 0]
+  set done {}
+  set count 0
+  set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+               -slack_max $::env(ECO_DRIVE_MARGIN)]
+  foreach path $paths {
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      set delay [expr {$previous eq "" ? 0 : $arrival - $previous}]
+      set previous $arrival
+      if {$delay < $::env(ECO_DRIVE_DELAY) || [get_property $pin direction] ne "output"} continue
+      set iterm [find_iterm [get_full_name $pin]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {[lsearch -exact $done $name] >= 0 || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
+      if {![regexp {^(sg13g2_.*)_([0-9]+)$} [[$inst getMaster] getName] -> base size]} continue
+      if {$base in {sg13g2_buf sg13g2_inv}} continue
+      set larger 0
+      foreach cell [get_lib_cells */${base}_*] {
+        if {[regexp "^${base}_(\[0-9\]+)\$" [get_name $cell] -> other] && $other > $size} { set larger 1 }
+      }
+      if {$larger} continue
+      lassign [$iterm getAvgXY] found x y
+      set cell [expr {$delay > 1.0 ? $buffer_8 : $buffer_4}]
+      if {[catch {insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco${round}_drive$count -net_name eco${round}_drive_net$count} message]} {
+        utl::warn FLW 983 "round $round: no drive buffer after [$iterm getName]: $message"
+      } else {
+        utl::info FLW 984 [format "round %d: %s after %s (stage %.2f ns)" $round [get_name $cell] [$iterm getName] $delay]
+        lappend done $name
+      }
+      incr count
+    }
+  }
+  utl::info FLW 985 "round $round: [llength $done] drive buffers on [llength $paths] paths within $::env(ECO_DRIVE_MARGIN) ns"
+  return $done
 }
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
@@ -210,17 +267,21 @@ proc repair_round {round mode} {
   report_worst_slack -max
   report_tns
 
-  # Buffering on estimates, in a full round only. After read_spef no parasitics source is set, and
-  # repair_design would size the nets it changes on wire-load models (EST-0027), which leaves
-  # size-1 fanout buffers on long routed wires. Changed nets get Steiner estimates with the fitted
-  # layer RC instead; every other net keeps its extraction. A driver with no larger size and a
+  # After read_spef no parasitics source is set, and the resizer would judge the nets it changes
+  # on wire-load models (EST-0027), which leaves size-1 fanout buffers on long routed wires.
+  # Changed nets get Steiner estimates with the fitted layer RC instead; every other net keeps its
+  # extraction.
+  uplevel #0 [list source [file join $::env(PROJECT_FLOW_DIR) layer_rc.tcl]]
+  est::set_parasitics_src placement
+  set driven [drive_buffers $round]
+
+  # Buffering on estimates, in a full round only. A driver with no larger size and a limit
   # violation left, such as the size-1 XNOR that drove 0.24 pF in run r14, gets a buffer beside it.
   if {$mode eq "full"} {
-    uplevel #0 [list source [file join $::env(PROJECT_FLOW_DIR) layer_rc.tcl]]
-    est::set_parasitics_src placement
     set buffer_cell [lindex [get_lib_cells */sg13g2_buf_4] 0]
     set count 0
     foreach name $unsized {
+      if {[lsearch -exact $driven $name] >= 0} continue
       set inst [$block findInst $name]
       foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
@@ -370,9 +431,15 @@ for {set round 0} {$round < $::env(ECO_REPAIR_ROUNDS)} {incr round} {
 # ANTENNAS
 # Each round of diodes reroutes only the nets that received one.
 
+# repair_antennas returns true with no violation found, so the count of the checker decides (run r15
+# ran eight empty detailed routes on the return value).
 proc antenna_rounds {} {
   for {set round 0} {$round < $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
-    if {![repair_antennas]} break
+    check_antennas
+    set count [ant::antenna_violation_count]
+    utl::info FLW 986 "antenna round $round: $count nets over the ratio"
+    if {$count == 0} break
+    repair_antennas
     detailed_route {*}$::route_args
   }
 }

@@ -11,6 +11,10 @@ ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/cardamom/$(ECO_VARIANT)
 # follow them.
 ECO_ANTENNA_ROUNDS ?= 6
 ECO_REPAIR_ROUNDS ?= 2
+# Drive buffers: on every path with less setup slack than the margin, a driver with no larger size
+# whose own stage takes longer than the delay gets a buffer beside it (ns, slow corner).
+ECO_DRIVE_MARGIN ?= 0.1
+ECO_DRIVE_DELAY ?= 0.5
 ORFS_ECO := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
             FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(THREADS)
 
@@ -26,7 +30,8 @@ $(ECO_RESULTS)/5_2_route.odb: $(RESULTS)/5_2_route.odb $(RESULTS)/5_1_grt.sdc fl
 	rm -f $@
 	cp $(RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
-	  ECO_FROM=$(FLOW_VARIANT) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS)
+	  ECO_FROM=$(FLOW_VARIANT) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS) \
+	  ECO_DRIVE_MARGIN=$(ECO_DRIVE_MARGIN) ECO_DRIVE_DELAY=$(ECO_DRIVE_DELAY)
 	test -s $@
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_2_route.odb
