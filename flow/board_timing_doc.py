@@ -235,7 +235,7 @@ if estimate:
 source_kind = "extracted parasitics" if not estimate else "estimated parasitics"
 document += [
     f"These tables give the chip's timing at its pads, for the board designer and for the neighbours on the west, east and "
-    f"SPI buses. We took them from flat timing of run {options.run} (commit {options.commit}) with {source_kind}, "
+    f"SPI buses. They come from flat timing of run {options.run} (commit {options.commit}) with {source_kind}, "
     f"in one session for each corner and mode, with the sign-off constraints, propagated clocks and 5% OCV. "
     f"The corners are {' and '.join(corner_label(corner) for corner in corners)}.",
     "",
