@@ -66,7 +66,7 @@ A part that needs a stage or script that has not run yet says "not yet run".
      - Shifting a pattern through the core-reset register bit resets the core in mid-shift.
      - serious
      - In test mode each domain's reset comes from ``rst_n``, the register-bit resets and the ``spi_csn`` clear are gated off, and clock gates take their test enable from ``scan_en``.
-     - scan shift simulation through all four chains (check-scan): on run r01 chain 0 needed two extra clocks at its falling-edge registers; on run r15's final netlist all four chains (1687, 1686, 1687 and 1684 registers) replay at their lengths.
+     - scan shift simulation through all four chains (check-scan): on run r01 chain 0 needed two extra clocks at its falling-edge registers; on run r16's final netlist all four chains (1687, 1686, 1687 and 1684 registers) replay at their lengths.
    * - R10
      - A late DISCOVER response lets the walk complete without it, and the sweep deletes that phy's devices although nothing moved.
      - serious
@@ -111,22 +111,22 @@ A part that needs a stage or script that has not run yet says "not yet run".
      - A 30 um route-store channel has about 20,800 um2 of rows for about 17,000 um2 of cells, 94 to 98% full after tree and repair.
      - moderate
      - 46 um route-store channels, about half full before repair.
-     - floorplan check: keep-outs and macro orientation in the column. Channel widths and their overflow at global route in the records of runs r10 and r11 (route-store channels 40 and 64 um); no overflow in runs r12 to r15.
+     - floorplan check: keep-outs and macro orientation in the column. Channel widths and their overflow at global route in the records of runs r10 and r11 (route-store channels 40 and 64 um); no overflow in runs r12 to r16.
    * - R19
      - With balanced clocks, SRAM input hold of about 1.0 ns against 0.43 ns flop clock-to-output misses by about 0.6 ns on each written input.
      - moderate
      - SRAM clock pins tapped about 0.7 ns ahead of the registers beside them, leaving about 1.7 ns on the read path.
-     - sign-off slack check of run r15: hold met at every corner in both modes after the routed ECO (worst +0.018 ns at the fast corner in shift mode, into the message FIFO's open synchronizer; the worst SRAM input is a hash-way data input at +0.059 ns); run r12 without the ECO missed by 0.085 ns into hash SRAM address pins. The read paths are timed in the same check at the slow corner. Run r15's register-file read path from the route store meets setup by 0.26 ns (run r14: -0.12 ns), and its worst path (-0.38 ns, listed in signoff/pending) is the hash BIST compare, not an SRAM read path.
+     - sign-off slack check of run r16: hold met at every corner in both modes after the routed ECO (worst +0.017 ns at the fast corner in shift mode, into the message FIFO's open synchronizer; the worst SRAM input is a hash-way data input at +0.063 ns); run r12 without the ECO missed by 0.085 ns into hash SRAM address pins. The read paths are timed in the same check at the slow corner. Run r16's register-file read path from the route store meets setup by 0.21 ns (run r14: -0.12 ns), and a hash-way SRAM output into its capture register by 0.11 ns; setup is met everywhere (worst +0.074 ns, the attach table's address compare).
    * - R20
      - Counted from the pads, the pipeline with a cross-die stage comes to 12.9 of 13 cycles, and a figure counted from the capture edge cannot show a miss.
      - moderate
      - Latency counts from the launch edge of the last beat, the RTL figure is held to 13, routed pad and tree delays are added by our script, and no cross-die stage is planned.
-     - bench: workload run, worst RTL latency 11.17 core cycles; check-latency on run r15: 12.04 core cycles (102.44 ns) pad to pad.
+     - bench: workload run, worst RTL latency 11.17 core cycles; check-latency on run r16: 12.04 core cycles (102.45 ns) pad to pad.
    * - R21
      - 0.75 mm2 of netlist grows to about 0.87 mm2, 62 to 65% of the free area of a 1310 um core.
      - moderate
      - The width comes from the placed area after tree and repair, about 1415 um of core and 2125 um of die.
-     - floorplan check: utilization, 43.1% of the free core area in run r01 before the clock tree. check-utilization after the tree and repair: 51.8% in run r09 on the planned core, from which the outline was fixed, 55.2% in run r10 on the fixed one, 50.57% in run r13 with the planned clock trunk, and 51.57% in runs r14 and r15 (listed as a miss against 54% +/- 0.5).
+     - floorplan check: utilization, 43.1% of the free core area in run r01 before the clock tree. check-utilization after the tree and repair: 51.8% in run r09 on the planned core, from which the outline was fixed, 55.2% in run r10 on the fixed one, 50.57% in run r13 with the planned clock trunk, 51.57% in runs r14 and r15 and 51.53% in run r16 (listed as a miss against 54% +/- 0.5).
    * - C1
      - Phy events do not start a walk, so the walk at the end of the fill finds nothing attached and the route tables stay empty after power-up.
      - serious

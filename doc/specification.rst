@@ -155,7 +155,7 @@ Pads and clock trees at both ends (estimate)                 0.85
 Pad to pad (estimate)                                        12.03
 ============================================================ ====================
 
-This leaves about one cycle against the limit. A separate west input stage would cost 1.18 cycles and a register stage for the cross-die wire one more, so we plan neither. The bench measures the RTL part in the sustained run over all phases of the two clocks, and a script of ours adds the pad and tree delays from the routed timing. The workload run measured 11.17 core cycles at worst on the RTL of commit d61dc8a. The pad-to-pad figure has not been measured yet. A decision can wait behind at most one SMP request that has already started (5 beats, 10 core cycles), which the limit leaves out as contention.
+This leaves about one cycle against the limit. A separate west input stage would cost 1.18 cycles and a register stage for the cross-die wire one more, so we plan neither. The bench measures the RTL part in the sustained run over all phases of the two clocks, and a script of ours adds the pad and tree delays from the routed timing. The workload run measured 11.17 core cycles at worst on the RTL of commit d61dc8a. ``check-latency`` measures the pad-to-pad figure on the routed design: 12.04 core cycles (102.45 ns) in run r16. A decision can wait behind at most one SMP request that has already started (5 beats, 10 core cycles), which the limit leaves out as contention.
 
 Table maintenance and ordering
 ------------------------------

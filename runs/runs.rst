@@ -21,13 +21,14 @@ r12   744c1fa                      finished GDS    -3.98    -131.8    -0.09     
 r13   29cf795                      finished GDS    -1.70    -33.7     +0.00     0          0           50.6%  37,307 / 0.777 mm2
 r14   d63297b                      finished GDS    -1.03    -9.50     +0.01     0          0           51.6%  38,065 / 0.793 mm2
 r15   23ee88d                      finished GDS    -0.38    -1.35     +0.02     0          0           51.6%  38,047 / 0.793 mm2
+r16   b9b0a50                      finished GDS    +0.07    0         +0.02     0          0           51.5%  38,005 / 0.792 mm2
 ===== ============================ =============== ======== ========= ========= ========== =========== ====== ======================
 
 Notes on the columns:
 
 - WNS, TNS and hold are from ideal clocks and placement parasitics until a run has a clock tree. r01 was not repaired; r02, r04 and r05 were repaired after detailed placement. r07's figures are the slow corner alone with placement parasitics, before the link-to-SPI bound; r06's overflow is from two global-route passes, as r04's and r05's; r08's, r09's and r10's are sign-off's, extracted, in functional mode.
 - DRC markers of r08 and r09 are the detailed router's own count after its last pass (fifth and eleventh); sign-off's deck results are in each run's record. r10's are after the antenna round that followed its first detailed route (315 before it).
-- r12 to r15 are sign-off's figures, extracted; r13's to r15's are after the routed ECO, which r12 did not have. Hold is +0.003 ns in r13, +0.006 ns in r14 and +0.018 ns in r15. r14 is the first with the fitted layer RC in every stage; its and r15's cell counts are sign-off's placed cells. r15 was cloned at 6604afd and fast-forwarded to 23ee88d, which changes only the pending list, before its sign-off; everything before its ECO is r14's, bit for bit.
+- r12 to r16 are sign-off's figures, extracted; r13's to r16's are after the routed ECO, which r12 did not have. Hold is +0.003 ns in r13, +0.006 ns in r14, +0.018 ns in r15 and +0.017 ns in r16. r14 is the first with the fitted layer RC in every stage; its, r15's and r16's cell counts are sign-off's placed cells. r15 was cloned at 6604afd and fast-forwarded to 23ee88d, and r16 was cloned at b3a3bf7 and fast-forwarded to b9b0a50; each fast-forward changes only the pending list and came before the run's sign-off. Everything before the ECO of r15 and r16 is r14's, bit for bit. r16's setup slack is positive (+0.074 ns) and its TNS zero.
 - Utilization and cells of r08 to r10 are after the tree and repair, counted by ``make check-utilization`` on the final database. r11 is the one trial of that run that went through the detailed route: sign-off's figures, extracted, and the router's count after its last pass, in a flow variant and not from a clean checkout; the flow's own figures at global route were -0.06 ns and -0.09 ns.
 - Overflow is the global router's total, with the route stage's layer reserves.
 - Utilization is the placed standard-cell area over the core area left free by the SRAMs and their 10 um halos.
