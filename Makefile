@@ -3,7 +3,25 @@ PYTHON_EXE ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 # The flow configuration reads it before the flow's own Makefile sets it
 export FLOW_HOME
+
+# OUTLINE
+# release builds release 1.1's die (design cardamom); compact builds the derivative cardamom_compact
+# on the narrower die, in flow variants of its own and with its own checks and sign-off folders.
+OUTLINE ?= release
+export OUTLINE
+include flow/outline.mk
+ifeq ($(OUTLINE),compact)
+DESIGN_LABEL := cardamom_compact
+FLOW_VARIANT ?= compact
+ECO_VARIANT := compact_eco
+OUTLINE_BUILD := build/compact
+else
+DESIGN_LABEL := cardamom
 FLOW_VARIANT ?= base
+ECO_VARIANT := eco
+OUTLINE_BUILD := build
+endif
+SIGNOFF_CONFIG := signoff/$(DESIGN_LABEL).toml
 
 WORK_HOME := $(CURDIR)/build/flow
 RESULTS := $(WORK_HOME)/results/ihp-sg13g2/cardamom/$(FLOW_VARIANT)
@@ -57,7 +75,7 @@ ci: floorplan
 	$(ORFS) 3_3_place_gp
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_check.tcl RUN_LOG_NAME_STEM=ci_check \
 	  CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
-	signoff run signoff/cardamom.toml --early $(RESULTS)/3_3_place_gp.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb
 
 # Floorplan and scan targets on a placed database; items listed in signoff/pending print as open
 CHECK_ODB ?= $(RESULTS)/3_place.odb
@@ -78,7 +96,7 @@ check-floorplan-fault:
 # its checks and the early sign-off. Placement then goes on to legal positions, where the floorplan
 # targets are judged, since the halos hold only once cells are legalized.
 test:
-	signoff run signoff/cardamom.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(TEST_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(TEST_OUT)/function
 	$(MAKE) ci THREADS=$(THREADS)
 	$(ORFS) place
 	$(MAKE) check-floorplan check-floorplan-fault CHECK_ODB=$(RESULTS)/3_place.odb THREADS=$(THREADS)
@@ -95,11 +113,11 @@ SIGNOFF_ARGS ?=
 
 signoff: eco
 	$(MAKE) gds-final FLOW_VARIANT=$(ECO_VARIANT)
-	signoff run signoff/cardamom.toml -D variant=$(ECO_VARIANT) -j $(THREADS) $(SIGNOFF_ARGS) > build/signoff.log 2>&1; status=$$?; \
-	  tail -1 build/signoff.log; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(ECO_VARIANT) -j $(THREADS) $(SIGNOFF_ARGS) > $(OUTLINE_BUILD)/signoff.log 2>&1; status=$$?; \
+	  tail -1 $(OUTLINE_BUILD)/signoff.log; \
 	  $(MAKE) -k $(OWN_CHECKS) CHECK_ODB=$(ECO_RESULTS)/6_final.odb SCAN_ODB=$(ECO_RESULTS)/6_final.odb \
-	    ODB=$(ECO_RESULTS)/6_final.odb SPEF=$(SLOW_SPEF) THREADS=$(THREADS) > build/own_checks.log 2>&1; own=$$?; \
-	  grep -E "^(PASS|FAIL|OPEN)|PASS$$|FAIL:" build/own_checks.log; \
+	    ODB=$(ECO_RESULTS)/6_final.odb SPEF=$(SLOW_SPEF) THREADS=$(THREADS) > $(OUTLINE_BUILD)/own_checks.log 2>&1; own=$$?; \
+	  grep -E "^(PASS|FAIL|OPEN)|PASS$$|FAIL:" $(OUTLINE_BUILD)/own_checks.log; \
 	  test $$status -eq 0 -a $$own -eq 0
 
 # OTHER

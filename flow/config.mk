@@ -52,12 +52,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 8510
 export REMOVE_ABC_BUFFERS = 1
 
 # FLOORPLAN
-# Die 2092.4 x 2890 um: pad rows, bond pads and seal ring take 320 um on each side, the core ring 35 um
-# more. The core width, 1382.4 um (2880 sites), puts run r09's 832,935 um2 of cells after the tree,
-# repair and antenna diodes at 54.0% of the area that the SRAMs and their halos leave free.
+# The outline and the strip split come from OUTLINE (release or compact)
 
-export DIE_AREA = 0 0 2092.4 2890
-export CORE_AREA = 355 355 1737.4 2535
+include $(FLOW_DIR)/outline.mk
 
 export FOOTPRINT_TCL = $(FLOW_DIR)/pad_ring.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl

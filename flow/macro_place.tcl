@@ -1,16 +1,13 @@
 # SRAM COLUMN
-# Core width: run r09's placed cells, 0.833 mm2 after the tree, repair and antenna diodes, at 54%
-# of the area left free by the nine SRAMs and their 10 um halos (1.47 mm2), need a core of 3.01 mm2,
-# so 1382.4 um across a core 2180 um tall.
-#
 # The nine macros stand in one column, from south to north: route-store pair, two hash pairs,
 # route-store pair, expander list. In each pair the lower macro is mirrored (MX, pins north) and
 # the upper one is upright (R0, pins south), so both face one pin channel. The hash channels then
 # lie at the height of the west and east data pads.
 #
 # About three quarters of the strip logic is placed west of the column (lookup front end,
-# discovery, SMP buffers), so the west strip takes three quarters of the width. Both strips carry
-# every vertical wire of the core, since Metal2 to Metal4 stop at the macros.
+# discovery, SMP buffers), so the west strip takes that share of the width (COLUMN_WEST_SHARE,
+# set with the outline). Both strips carry every vertical wire of the core, since Metal2 to Metal4
+# stop at the macros.
 
 # Every wire that leaves a hash channel for the west strip turns out of it at its west mouth, so
 # the hash channels are widened from the planned 60 um to 84 um, taken from the route-store
@@ -24,7 +21,7 @@ set south_band 24.0
 set hash_channel 84.0
 set lower_store_channel 40.0
 set upper_store_channel 64.0
-set west_share 0.75             ;# share of the strip width west of the column
+set west_share $::env(COLUMN_WEST_SHARE)
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]

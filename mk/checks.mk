@@ -2,7 +2,7 @@
 # Scan shift through every chain on the placed netlist, and the four-state reset check on the RTL.
 # Each has a fault target that plants a bad input in a copy and requires the check to fail.
 
-CHECKS := $(CURDIR)/build/checks
+CHECKS := $(CURDIR)/$(OUTLINE_BUILD)/checks
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MODELS := $(addprefix $(KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(addsuffix .v,$(SRAM_CELLS)))

@@ -3,7 +3,6 @@
 # and the result becomes the detailed route of the eco variant. Fill cells, the final report and
 # the GDS are then ORFS's own stages, run in that variant.
 
-ECO_VARIANT = eco
 ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/cardamom/$(ECO_VARIANT)
 # Antenna rounds stop as soon as none is left; run r13 stopped at three with one net over the
 # ratio (151, 12, 2, then 1). Two full repair rounds: the second repairs what the nets routed again

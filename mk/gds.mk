@@ -6,14 +6,14 @@ KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 GDS_DIR = $(CURDIR)/build/gds/$(FLOW_VARIANT)
 GDS_INPUT ?= $(RESULTS)/6_final.gds
 GDS_OUTPUT ?= $(GDS_DIR)/6_final_filled.gds
-DIE_SIZE := $(shell sed -n 's/^export DIE_AREA = 0 0 //p' flow/config.mk)
+DIE_SIZE := $(wordlist 3,4,$(DIE_AREA))
 
 .PHONY: gds-final gds-placed
 
 gds-final: $(GDS_OUTPUT)
 
 # The seal ring cell lays its width along y, so the die's height is passed as its width
-$(GDS_DIR)/sealring.gds: flow/config.mk
+$(GDS_DIR)/sealring.gds: flow/outline.mk
 	mkdir -p $(GDS_DIR)
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
 	  -rd width=$(word 2,$(DIE_SIZE)) -rd height=$(word 1,$(DIE_SIZE)) -rd output=$@

@@ -4,7 +4,7 @@
 # requires the check to fail.
 
 LAYOUT_CHECKS ?= $(CHECKS)/layout
-SIGNOFF_OUT ?= build/signoff/cardamom
+SIGNOFF_OUT ?= build/signoff/$(DESIGN_LABEL)
 SLOW_SPEF := $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 CHECK_TCL = CHECK_ODB=$(abspath $(1)) CHECK_SDC=constraints/func.sdc CHECK_SPEF=$(2) FLOW_HOME=$(FLOW_HOME) \
   openroad -exit -no_init -threads $(THREADS)
