@@ -15,11 +15,17 @@ DESIGN_LABEL := cardamom_compact
 FLOW_VARIANT ?= compact
 ECO_VARIANT := compact_eco
 OUTLINE_BUILD := build/compact
+OUTLINE_ARG := OUTLINE=compact
+HANDOFF_DOCS := doc/compact
+HANDOFF_VIEWS := views/compact
 else
 DESIGN_LABEL := cardamom
 FLOW_VARIANT ?= base
 ECO_VARIANT := eco
 OUTLINE_BUILD := build
+OUTLINE_ARG :=
+HANDOFF_DOCS := doc
+HANDOFF_VIEWS := views
 endif
 SIGNOFF_CONFIG := signoff/$(DESIGN_LABEL).toml
 
@@ -34,7 +40,7 @@ SRAM_VIEWS := $(foreach cell,$(SRAM_CELLS),$(foreach corner,slow_1p08V_125C fast
 
 TEST_OUT ?= build/ci
 
-.PHONY: test all synth floorplan place cts route final signoff ci model picture congestion clean-flow check-floorplan check-floorplan-fault
+.PHONY: test test-release test-compact all synth floorplan place cts route final signoff signoff-compact ci model picture congestion clean-flow check-floorplan check-floorplan-fault
 
 all: final
 
@@ -93,13 +99,26 @@ check-floorplan-fault:
 	grep -q "^FAIL  macro_orientation" $(WORK_HOME)/checks/fault.log
 
 # The landing test: lock, design, bench and mutants, then the flow through global placement with
-# its checks and the early sign-off. Placement then goes on to legal positions, where the floorplan
-# targets are judged, since the halos hold only once cells are legalized.
+# its checks and the early sign-off, for both outlines side by side. The release's placement then
+# goes on to legal positions, where the floorplan targets are judged, since the halos hold only
+# once cells are legalized.
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(TEST_OUT)/function
-	$(MAKE) ci THREADS=$(THREADS)
-	$(ORFS) place
-	$(MAKE) check-floorplan check-floorplan-fault CHECK_ODB=$(RESULTS)/3_place.odb THREADS=$(THREADS)
+	signoff run signoff/cardamom.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(TEST_OUT)/function
+	signoff run signoff/cardamom_compact.toml --only lock --out $(TEST_OUT)/compact_lock
+	$(MAKE) $(SRAM_VIEWS)
+	mkdir -p $(TEST_OUT)
+	$(MAKE) test-compact THREADS=$(THREADS) > $(TEST_OUT)/compact.log 2>&1 & compact=$$!; \
+	  $(MAKE) test-release THREADS=$(THREADS); release=$$?; \
+	  wait $$compact; status=$$?; \
+	  echo "compact outline:"; cat $(TEST_OUT)/compact.log; \
+	  test $$release -eq 0 -a $$status -eq 0
+
+test-release:
+	$(MAKE) ci OUTLINE=release THREADS=$(THREADS)
+	$(MAKE) place check-floorplan check-floorplan-fault OUTLINE=release THREADS=$(THREADS)
+
+test-compact:
+	$(MAKE) ci OUTLINE=compact THREADS=$(THREADS)
 
 # The full sign-off from the routed ECO's design: the finished GDS, every check of signoff in both
 # modes, then the project's own checks and their fault targets, which run whatever the verdict was
@@ -113,12 +132,17 @@ SIGNOFF_ARGS ?=
 
 signoff: eco
 	$(MAKE) gds-final FLOW_VARIANT=$(ECO_VARIANT)
+	mkdir -p $(OUTLINE_BUILD)
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(ECO_VARIANT) -j $(THREADS) $(SIGNOFF_ARGS) > $(OUTLINE_BUILD)/signoff.log 2>&1; status=$$?; \
 	  tail -1 $(OUTLINE_BUILD)/signoff.log; \
 	  $(MAKE) -k $(OWN_CHECKS) CHECK_ODB=$(ECO_RESULTS)/6_final.odb SCAN_ODB=$(ECO_RESULTS)/6_final.odb \
 	    ODB=$(ECO_RESULTS)/6_final.odb SPEF=$(SLOW_SPEF) THREADS=$(THREADS) > $(OUTLINE_BUILD)/own_checks.log 2>&1; own=$$?; \
 	  grep -E "^(PASS|FAIL|OPEN)|PASS$$|FAIL:" $(OUTLINE_BUILD)/own_checks.log; \
 	  test $$status -eq 0 -a $$own -eq 0
+
+# The derivative's full sign-off
+signoff-compact:
+	$(MAKE) signoff OUTLINE=compact THREADS=$(THREADS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
 
 # OTHER
 

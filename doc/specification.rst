@@ -332,24 +332,27 @@ Compact derivative
 The derivative ``cardamom_compact`` carries the same RTL, constraints, pads, SRAMs and testbench as release 1.1 on a narrower die. Release 1.1's layout (run r16) measured 791,980 um2 of cells after the tree, repair and antenna diodes, 51.53% of the free area of the 1382.4 um core, because the outline had been fixed from run r09's larger cell area. ``make ... OUTLINE=compact`` selects this outline (``flow/outline.mk``), and everything else in the flow finds the die, core, column and pads by query.
 
 Core width
-  At 54.0% the free area must be 791,980 / 0.54 = 1,466,630 um2, and with the macros and halos (1,471,796 um2) the core is 2,938,426 um2. The rows span 576 rows of 3.78 um, 2177.28 um, so the core is 1349.6 um wide. It is fixed at 1350.24 um (2813 sites of 0.48 um from x = 355 um). Rows start at the first site, 355.2 um, and span 2812 sites, 1349.76 um, the same one-site loss as the release's core. At run r16's cell area that is 791,980 / 1,467,010 = 53.99% (estimate until the derivative is placed).
+  Utilization is measured against the core area of the database, which is the extent of the rows: 576 rows of 3.78 um (2177.28 um), and the whole sites from the first one at x = 355.2 um. ``check-utilization`` reads run r16 on this base as 51.53%. On the same base the release's sizing figure (run r09's cells in a 1382.4 um core) is 54.19%, not the 54.0% above, which counted the full 2180 um.
+
+  At 54.0% the free area must be 791,980 / 0.54 = 1,466,630 um2, and with the macros and halos (1,471,796 um2) the core is 2,938,426 um2, which over 2177.28 um is 1349.6 um of rows. The core is fixed at 1350.24 um (2813 sites of 0.48 um from x = 355 um), whose rows span 2812 sites, 1349.76 um, the same one-site loss as the release's core. At run r16's cell area that is 791,980 / 1,467,010 = 53.99% (estimate until the derivative is placed).
 
 Die
   1350.24 + 70 + 640 = 2060.24 um wide and 2890 um tall, 5,954,094 um2, 32.16 um narrower than release 1.1. The core is 355 to 1705.24 um by 355 to 2535 um. Height, pad rows, SRAM column, halos, channel widths and the south band are the release's.
 
 Utilization band
-  54% +/- 0.5 on this core allows 784,850 to 799,520 um2 of cells, 0.9% either side of run r16's figure. Runs r14 to r16 differed by 0.1% in cell area.
+  54% +/- 0.5 on this core allows 784,850 to 799,520 um2 of cells, 0.9% either side of run r16's figure. Runs r14 to r16 differed by 0.1% in cell area, but the derivative builds its own tree and repairs on a denser layout, and the plan's own allowance for the tree and repair (15 to 20%) spans more than the band. The specification's limit is a die-area band, which the fixed die meets by construction, so ``check-utilization`` holds the measured figure. Before the first full run, the derivative's cell area after the tree and repair is measured in a placement trial, and the outline is refitted if it would fall outside the band. The final database adds about 1.9% to the cell area after the tree (run r16: 776,986 to 791,980 um2), so the trial's figure is scaled by that much.
 
 Strips
-  The column with its halos is 804.48 um wide, which leaves 545.28 um of strips against the release's 577.44 um. In run r16 the west strip (433.46 um) held 550,725 um2 of cells at 58.4% density, the east strip (143.98 um) 153,883 um2 at 49.1%, and the channels and bands 87,372 um2 at 31.2% (final database, cells split at the column's halo edges). The west strip already holds the denser logic and the wide fan-out of the lookup front end, so the 32 um come mostly out of the east strip: the west strip takes 78% of the strip width, its share of run r16's strip cells (``COLUMN_WEST_SHARE``), which puts both strips at the same density.
+  The column with its halos is 804.48 um wide, which leaves 545.28 um of strips against the release's 577.44 um. In run r16 the west strip (433.46 um) held 550,725 um2 of cells at 58.4% density, the east strip (143.98 um) 153,883 um2 at 49.1%, and the channels and bands 87,372 um2 at 31.2% (final database, cells split at the column's halo edges). The west strip already holds the denser logic and the wide fan-out of the lookup front end, so the 32 um come mostly out of the east strip: the west strip takes 78% of the strip width, its share of run r16's strip cells (``COLUMN_WEST_SHARE``), which puts both strips at the same density. The macro placement snaps the column to the row sites, so the west strip comes out at 425.78 um against 425.32 um for 78% exactly, and the column stands 16 sites (7.68 um) west of the release's.
 
-  ============ ================ ================= ===================================
-  Strip        Release 1.1      Compact           Density at run r16's cell area
-  ============ ================ ================= ===================================
-  West         433.46 um        425.78 um         58.4% to 59.4%
-  East         143.98 um        119.50 um         49.1% to 59.1%
-  Column x     798.66 um        790.98 um
-  ============ ================ ================= ===================================
+  ============ ============= ============= ================== ==================
+  Strip        Width, 1.1    Width, compact Density, 1.1       Density, compact
+  ============ ============= ============= ================== ==================
+  West         433.46 um     425.78 um     58.4%              59.4%
+  East         143.98 um     119.50 um     49.1%              59.1%
+  ============ ============= ============= ================== ==================
+
+  The densities are run r16's cells over each strip's width and the row height, so the compact column is an estimate. The column's west edge is at x = 790.98 um (798.66 um in release 1.1).
 
   The column moves 7.68 um west. The lookup path from the west data pads to the hash channels' west mouths is 7.7 um shorter and the path from their east mouths to the east data pads 24.5 um shorter. The east strip keeps its vertical wiring, since its cells' pins stay where the column and the east pads put them. In run r16's global route the east strip used 61% of its Metal4 capacity after the routing reserves and 46% of its Metal3, so at 119.5 um about 73% of Metal4 (estimate from the route guides). The west strip used 50% and 59%.
 
@@ -357,10 +360,10 @@ Pads
   The west and east rows keep their pads at the same heights, and the east row moves 32.16 um west with the die edge. The north and south rows stay centred on the die with ``spi_sck`` and ``core_clk`` in the middle, so every pad on them moves 16 um west (``core_clk`` from x = 1006 to 990 um, pad sites on a 1 um grid). The pad map of the derivative gives the new centres.
 
 Power grid
-  The core ring follows the core edge. The TopMetal1 and TopMetal2 stripes keep their 75.6 um pitch and positions, so the derivative has the same 17 stripes of each supply. The last VDD stripe, at x = 1690.7 um, now lies 14 um inside the core's east edge instead of 46 um. The SRAM straps belong to the macros' own grid and do not change.
+  The core ring follows the core edge. The TopMetal1 stripes (vertical) keep their 75.6 um pitch and positions, and the TopMetal2 stripes (horizontal, 31 of each supply) do not change, since the height does not. Counted in the floorplan databases, the release has 18 VDD and 19 VSS TopMetal1 stripes inside the ring, and the derivative 18 VDD and 18 VSS: its last VDD stripe (x = 1690.7 um) lies 14 um inside the core's east edge, and the release's last VSS stripe (x = 1728.5 um) falls outside the narrower core, where the ring at x = 1709.5 um takes its place. The SRAM straps belong to the macros' own grid, but their Metal5 straps join the TopMetal1 stripes that cross the macro, and with the column 7.68 um further west the VSS stripe at x = 1577.3 um now lies over the east halo. Each macro's VSS straps therefore meet 10 VSS stripes instead of 11, and its VDD straps 10 VDD stripes as before. Run r16's static drop was 0.073% against 3%, so one stripe in eleven does not matter to it. Sign-off's grid and IR checks and ``check-current`` judge the derivative's own grid.
 
 Clock trunk
-  The root buffer stands above the ``core_clk`` pad at x = 1030 um, and the strip trunks run up the middle of each strip, at x = 573 um in the west (577 um in the release) and x = 1640 um in the east (1660 um). From the root the band runs 457 um to the west foot and 610 um to the east foot, against 469 um and 614 um in the release. Channel taps are fed from 24 um outside the column's halos, as in the release.
+  The root buffer stands above the ``core_clk`` pad at x = 1030 um, and the strip trunks run midway between the core edge and the macros' edge, at x = 573 um in the west (577 um in the release) and x = 1640 um in the east (1660 um). From the root the band runs 457 um to the west foot and 610 um to the east foot, against 469 um and 614 um in the release, and the pad to each foot is about 16 um shorter, with the two sides still within 1 um of each other. Channel taps are fed from 24 um outside the macros' edge, as in the release.
 
 
 Power grid

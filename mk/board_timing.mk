@@ -3,14 +3,14 @@
 # session for each mode and corner. BOARD_TIMING_ODB=X.odb takes an unrouted database with
 # estimated parasitics instead, for trials; such tables say so and never go into doc/.
 
-BOARD_TIMING := build/board_timing
+BOARD_TIMING := $(OUTLINE_BUILD)/board_timing
 BOARD_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 BOARD_THREADS ?= 2
 BOARD_TIMING_RUN ?=
 BOARD_TIMING_COMMIT ?= $(shell git rev-parse --short HEAD)
 BOARD_TIMING_ODB ?=
 BOARD_TIMING_PARASITICS ?= global_routing
-BOARD_ENV = BOARD_SDC=constraints/$$mode.sdc BOARD_CONFIG=signoff/cardamom.toml BOARD_VIEWS=$(WORK_HOME)/views \
+BOARD_ENV = BOARD_SDC=constraints/$$mode.sdc BOARD_CONFIG=signoff/chip.toml BOARD_VIEWS=$(WORK_HOME)/views \
   FLOW_HOME=$(FLOW_HOME)
 
 # The shell's $mode and $corner pick the session
@@ -55,17 +55,18 @@ board-timing: board-timing-inputs $(SRAM_VIEWS)
 	grep "^LATENCY" $(BOARD_TIMING)/latency.log
 
 # TABLES
-	$(PYTHON_EXE) flow/board_timing_doc.py $(BOARD_TIMING)/rows/*.txt --limits signoff/cardamom.limits.toml \
+	$(PYTHON_EXE) flow/board_timing_doc.py $(BOARD_TIMING)/rows/*.txt --limits signoff/$(DESIGN_LABEL).limits.toml \
 	  --sdc constraints/func.sdc constraints/shift.sdc --latency $(BOARD_TIMING)/latency.log \
 	  --scan-lengths $(SCAN)/lengths.txt --scan-trace $(SCAN)/trace.log \
 	  --run "$(BOARD_TIMING_RUN)" --commit $(BOARD_TIMING_COMMIT) \
-	  --command "make board-timing-doc BOARD_TIMING_RUN=$(BOARD_TIMING_RUN)" --out $(BOARD_TIMING)/board_timing.rst
+	  --command "make board-timing-doc $(OUTLINE_ARG) BOARD_TIMING_RUN=$(BOARD_TIMING_RUN)" --out $(BOARD_TIMING)/board_timing.rst
 
 # Tables from estimated parasitics stay in the build folder
 board-timing-doc: board-timing
 	@! grep -l "kind=estimate" $(BOARD_TIMING)/rows/*.txt || \
 	  { echo "BOARD TIMING FAIL: estimated figures are not written to doc/"; exit 1; }
-	cp $(BOARD_TIMING)/board_timing.rst doc/board_timing.rst
+	mkdir -p $(HANDOFF_DOCS)
+	cp $(BOARD_TIMING)/board_timing.rst $(HANDOFF_DOCS)/board_timing.rst
 
 # The west bus loses its minimum input delay in a copy of the functional SDC, which must stop the rows
 board-timing-fault: board-timing-inputs $(SRAM_VIEWS)

@@ -3,7 +3,7 @@
 # the document to the database, and its fault target swaps two signal pads in a copy.
 
 PAD_MAP_OUT = $(CHECKS)/pad_map
-PAD_MAP_DOC ?= doc/pad_map.rst
+PAD_MAP_DOC ?= $(HANDOFF_DOCS)/pad_map.rst
 PAD_MAP_CHECK = CHECK_ODB=$(CHECK_ODB) PAD_MAP=$(1) openroad -exit -no_init -threads $(THREADS) flow/checks/pad_map.tcl
 
 .PHONY: pad-table check-pad-map check-pad-map-fault
