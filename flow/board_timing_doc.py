@@ -16,6 +16,7 @@ parser.add_argument("--run", required=True)
 parser.add_argument("--commit", required=True)
 parser.add_argument("--command", required=True)
 parser.add_argument("--out", required=True)
+parser.add_argument("--title", default="Cardamom-ERT board timing")
 options = parser.parse_args()
 
 
@@ -227,7 +228,7 @@ signal_groups = {
     "east": ["east_data", "east_valid", "east_last"],
 }
 
-document = ["Cardamom-ERT board timing", "=========================", ""]
+document = [options.title, "=" * len(options.title), ""]
 if estimate:
     method = {"global_routing": "global route", "placement": "placement"}[next(iter(sources.values()))["parasitics"]]
     document += [".. warning::", "",

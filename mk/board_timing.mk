@@ -10,6 +10,7 @@ BOARD_TIMING_RUN ?=
 BOARD_TIMING_COMMIT ?= $(shell git rev-parse --short HEAD)
 BOARD_TIMING_ODB ?=
 BOARD_TIMING_PARASITICS ?= global_routing
+BOARD_TIMING_TITLE = Cardamom-ERT $(if $(OUTLINE_ARG),compact )board timing
 BOARD_ENV = BOARD_SDC=constraints/$$mode.sdc BOARD_CONFIG=signoff/chip.toml BOARD_VIEWS=$(WORK_HOME)/views \
   FLOW_HOME=$(FLOW_HOME)
 
@@ -59,7 +60,8 @@ board-timing: board-timing-inputs $(SRAM_VIEWS)
 	  --sdc constraints/func.sdc constraints/shift.sdc --latency $(BOARD_TIMING)/latency.log \
 	  --scan-lengths $(SCAN)/lengths.txt --scan-trace $(SCAN)/trace.log \
 	  --run "$(BOARD_TIMING_RUN)" --commit $(BOARD_TIMING_COMMIT) \
-	  --command "make board-timing-doc $(OUTLINE_ARG) BOARD_TIMING_RUN=$(BOARD_TIMING_RUN)" --out $(BOARD_TIMING)/board_timing.rst
+	  --command "$(strip make board-timing-doc $(OUTLINE_ARG)) BOARD_TIMING_RUN=$(BOARD_TIMING_RUN)" --out $(BOARD_TIMING)/board_timing.rst \
+	  --title "$(BOARD_TIMING_TITLE)"
 
 # Tables from estimated parasitics stay in the build folder
 board-timing-doc: board-timing

@@ -93,7 +93,7 @@ $(VIEWS)/spef/%.spef.gz: $(VIEWS_SIGNOFF)/parasitics/%.spef
 # GDS
 # make signoff builds the routed ECO's database and its finished GDS
 
-VIEWS_GDS_COMMAND = make eco THREADS=8 $(OUTLINE_ARG) && make gds-final $(OUTLINE_ARG) FLOW_VARIANT=$(ECO_VARIANT)
+VIEWS_GDS_COMMAND = $(strip make eco THREADS=8 $(OUTLINE_ARG)) && $(strip make gds-final $(OUTLINE_ARG)) FLOW_VARIANT=$(ECO_VARIANT)
 
 $(VIEWS)/gds/$(VIEWS_TOP).gds.sha256: $(VIEWS_GDS)
 	mkdir -p $(dir $@)
