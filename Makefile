@@ -104,7 +104,7 @@ check-floorplan-fault:
 # once cells are legalized.
 test:
 	signoff run signoff/cardamom.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(TEST_OUT)/function
-	signoff run signoff/cardamom_compact.toml --only lock --out $(TEST_OUT)/compact_lock
+	signoff run signoff/cardamom_compact.toml --only lock,design --out $(TEST_OUT)/compact
 	$(MAKE) $(SRAM_VIEWS)
 	mkdir -p $(TEST_OUT)
 	$(MAKE) test-compact THREADS=$(THREADS) > $(TEST_OUT)/compact.log 2>&1 & compact=$$!; \
