@@ -356,6 +356,8 @@ Strips
 
   The column moves 7.68 um west. The lookup path from the west data pads to the hash channels' west mouths is 7.7 um shorter and the path from their east mouths to the east data pads 24.5 um shorter. The east strip keeps its vertical wiring, since its cells' pins stay where the column and the east pads put them. In run r16's global route the east strip used 61% of its Metal4 capacity after the routing reserves and 46% of its Metal3, so at 119.5 um about 73% of Metal4 (estimate from the route guides). The west strip used 50% and 59%.
 
+  The placer does not keep the split. In the trials and in run r17 it moved about 29,000 um2 of the east strip's logic into the west strip and the channels (after the tree: west 60.1%, east 46.5%, channels 33.4%), which packed the west strip around the clock trunk's taps and beside the hash channels' west mouths. The detailed route of run r17 left its last router markers there (``runs/r17.rst``).
+
 Pads
   The west and east rows keep their pads at the same heights, and the east row moves 32.16 um west with the die edge. The north and south rows stay centred on the die with ``spi_sck`` and ``core_clk`` in the middle, so every pad on them moves 16 um west (``core_clk`` from x = 1006 to 990 um, pad sites on a 1 um grid). The pad map of the derivative gives the new centres.
 

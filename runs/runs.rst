@@ -22,6 +22,7 @@ r13   29cf795                      finished GDS    -1.70    -33.7     +0.00     
 r14   d63297b                      finished GDS    -1.03    -9.50     +0.01     0          0           51.6%  38,065 / 0.793 mm2
 r15   23ee88d                      finished GDS    -0.38    -1.35     +0.02     0          0           51.6%  38,047 / 0.793 mm2
 r16   b9b0a50                      finished GDS    +0.07    0         +0.02     0          0           51.5%  38,005 / 0.792 mm2
+r17   b823d38 (compact)            routed ECO      -0.89    -3.8      -0.11     0          99          53.7%  37,304 / 0.787 mm2
 ===== ============================ =============== ======== ========= ========= ========== =========== ====== ======================
 
 Notes on the columns:
@@ -32,3 +33,4 @@ Notes on the columns:
 - Utilization and cells of r08 to r10 are after the tree and repair, counted by ``make check-utilization`` on the final database. r11 is the one trial of that run that went through the detailed route: sign-off's figures, extracted, and the router's count after its last pass, in a flow variant and not from a clean checkout; the flow's own figures at global route were -0.06 ns and -0.09 ns.
 - Overflow is the global router's total, with the route stage's layer reserves.
 - Utilization is the placed standard-cell area over the core area left free by the SRAMs and their 10 um halos.
+- r17 is the first run of the compact derivative (``OUTLINE=compact``), stopped during its routed ECO. Its slacks are the flow's own after the global route's repair, its markers the detailed route's at its last pass, and its utilization and cells ``check-utilization`` on the global-route database. Trials c75, c78, c78m and c80 of that outline are in its record.
