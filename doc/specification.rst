@@ -340,7 +340,7 @@ Die
   1350.24 + 70 + 640 = 2060.24 um wide and 2890 um tall, 5,954,094 um2, 32.16 um narrower than release 1.1. The core is 355 to 1705.24 um by 355 to 2535 um. Height, pad rows, SRAM column, halos, channel widths and the south band are the release's.
 
 Utilization band
-  54% +/- 0.5 on this core allows 784,850 to 799,520 um2 of cells, 0.9% either side of run r16's figure. Runs r14 to r16 differed by 0.1% in cell area, but the derivative builds its own tree and repairs on a denser layout, and the plan's own allowance for the tree and repair (15 to 20%) spans more than the band. The specification's limit is a die-area band, which the fixed die meets by construction, so ``check-utilization`` holds the measured figure. Before the first full run, the derivative's cell area after the tree and repair is measured in a placement trial, and the outline is refitted if it would fall outside the band. The final database adds about 1.9% to the cell area after the tree (run r16: 776,986 to 791,980 um2), so the trial's figure is scaled by that much.
+  54% +/- 0.5 on this core allows 784,850 to 799,520 um2 of cells, 0.9% either side of run r16's figure. Runs r14 to r16 differed by 0.1% in cell area, but the derivative builds its own tree and repairs on a denser layout, and the plan's own allowance for the tree and repair (15 to 20%) spans more than the band. The specification's limit is a die-area band, which the fixed die meets by construction, so ``check-utilization`` holds the measured figure. Before the first full run, the derivative's cell area after the tree and repair is measured in a placement trial, and the outline is refitted if it would fall outside the band. The final database adds about 1.9% to the cell area after the tree (run r16: 776,986 to 791,980 um2), so the trial's figure is scaled by that much. Trial c78 measured 771,995 um2 after the tree and 787,275 um2 (53.67%) after the global route, which scales to about 53.9% at the end, so the outline was kept (``runs/r17.rst``).
 
 Strips
   The column with its halos is 804.48 um wide, which leaves 545.28 um of strips against the release's 577.44 um. In run r16 the west strip (433.46 um) held 550,725 um2 of cells at 58.4% density, the east strip (143.98 um) 153,883 um2 at 49.1%, and the channels and bands 87,372 um2 at 31.2% (final database, cells split at the column's halo edges). The west strip already holds the denser logic and the wide fan-out of the lookup front end, so the 32 um come mostly out of the east strip: the west strip takes 78% of the strip width, its share of run r16's strip cells (``COLUMN_WEST_SHARE``), which puts both strips at the same density. The macro placement snaps the column to the row sites, so the west strip comes out at 425.78 um against 425.32 um for 78% exactly, and the column stands 16 sites (7.68 um) west of the release's.
