@@ -33,4 +33,4 @@ Notes on the columns:
 - Utilization and cells of r08 to r10 are after the tree and repair, counted by ``make check-utilization`` on the final database. r11 is the one trial of that run that went through the detailed route: sign-off's figures, extracted, and the router's count after its last pass, in a flow variant and not from a clean checkout; the flow's own figures at global route were -0.06 ns and -0.09 ns.
 - Overflow is the global router's total, with the route stage's layer reserves.
 - Utilization is the placed standard-cell area over the core area left free by the SRAMs and their 10 um halos.
-- r17 is the first run of the compact derivative (``OUTLINE=compact``), stopped during its routed ECO. Its slacks are the flow's own after the global route's repair, its markers the detailed route's at its last pass, and its utilization and cells ``check-utilization`` on the global-route database. Trials c75, c78, c78m and c80 of that outline are in its record.
+- r17 is the first run of the compact derivative (``OUTLINE=compact``), stopped during its routed ECO. Its slacks are the flow's own after the global route's repair, its markers the detailed route's at its last pass, and its utilization and cells ``check-utilization`` on the global-route database. Trials c75, c78, c78m, c80 and ko of that outline are in its record.
