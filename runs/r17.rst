@@ -93,6 +93,6 @@ What was not run, and what comes next
 - Two trials of a fix ran after the run was stopped, from the same netlist and clock trunk:
 
   - c80 (eight threads) widened the west strip to 80.5% of the strip width (439.2 um, east 106.1 um). The placer filled it to 59.7% after the tree all the same and moved still more out of the east strip (107,168 um2 left there, at 46.4%); setup after the tree was +0.019 ns, but the global route ended with one overflow on Metal3 and failed. The west strip's density follows the placement density target (``PLACE_DENSITY`` 0.60) and the pull of the logic toward the west pads and mouths, not the strip's width.
-  - ko (seven threads, a working copy, not committed) kept the 78% split and put a hard placement keep-out of 6 um around each of the 36 trunk buffers for the legalization after the tree, taken out again after it. Setup after the tree was +0.005 ns, the global route ended with no overflow, its repair at -0.466 ns (against -0.894 ns in run r17), and hold was met. Its detailed route @@KO_DRT@@
+  - ko (seven threads, a working copy, not committed) kept the 78% split and put a hard placement keep-out of 6 um around each of the 36 trunk buffers for the legalization after the tree, taken out again after it. Setup after the tree was +0.005 ns, the global route ended with no overflow, its repair at -0.466 ns (against -0.894 ns in run r17), and hold was met. Its detailed route was stopped when the session closed, after three passes: 43,100, 22,510 and 21,846 markers against run r17's 41,968, 22,050 and 21,285, which does not yet tell whether it ends clean.
 
 - The next attempt should keep logic away from the fixed trunk buffers, as in trial ko, or lower the placement density target of the derivative, and judge the result by the detailed route's markers before any ECO.
