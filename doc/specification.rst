@@ -345,12 +345,12 @@ Utilization band
 Strips
   The column with its halos is 804.48 um wide, which leaves 545.28 um of strips against the release's 577.44 um. In run r16 the west strip (433.46 um) held 550,725 um2 of cells at 58.4% density, the east strip (143.98 um) 153,883 um2 at 49.1%, and the channels and bands 87,372 um2 at 31.2% (final database, cells split at the column's halo edges). The west strip already holds the denser logic and the wide fan-out of the lookup front end, so the 32 um come mostly out of the east strip: the west strip takes 78% of the strip width, its share of run r16's strip cells (``COLUMN_WEST_SHARE``), which puts both strips at the same density. The macro placement snaps the column to the row sites, so the west strip comes out at 425.78 um against 425.32 um for 78% exactly, and the column stands 16 sites (7.68 um) west of the release's.
 
-  ============ ============= ============= ================== ==================
+  ============ ============= ============== ================== ==================
   Strip        Width, 1.1    Width, compact Density, 1.1       Density, compact
-  ============ ============= ============= ================== ==================
-  West         433.46 um     425.78 um     58.4%              59.4%
-  East         143.98 um     119.50 um     49.1%              59.1%
-  ============ ============= ============= ================== ==================
+  ============ ============= ============== ================== ==================
+  West         433.46 um     425.78 um      58.4%              59.4%
+  East         143.98 um     119.50 um      49.1%              59.1%
+  ============ ============= ============== ================== ==================
 
   The densities are run r16's cells over each strip's width and the row height, so the compact column is an estimate. The column's west edge is at x = 790.98 um (798.66 um in release 1.1).
 

@@ -13,22 +13,22 @@ The picture is the detailed route before the ECO (``compact`` variant).
 Figures
 -------
 
-============================================ ===================== =====================
-Item                                         r16 (release 1.1)     r17
-============================================ ===================== =====================
-Cell area after the tree                     776,986 um2 (50.55%)  771,995 um2 (52.62%)
-Cell area after the global route             788,809 um2 (51.32%)  787,275 um2 (53.67%)
-West / east strip density after the tree     57.7% / 47.8%         60.1% / 46.5%
-Setup after the tree's repair                -1.016 ns, TNS -13.4  +0.005 ns, TNS 0
-Setup after the global route's repair        -0.668 ns, 10 ends    -0.894 ns, 1 end
-Global-route overflow                        0                     0
-Global-route wire length                     5.71 m                5.50 m
-Nets on guides over 3 x span + 200 um        24                    68
-Detailed route, markers at its end           0                     99
-ECO's own view before it (extracted)         -0.93 ns              -7.66 ns (recovery), hold -0.12 ns
-ECO's own view in its second round          +0.07 ns              +0.02 ns, hold 0.00 ns
-ECO's routes, markers at their end           0                     80, 137, 285, 382 (stopped)
-============================================ ===================== =====================
+============================================= ==================== ==================================
+Item                                          r16 (release 1.1)    r17
+============================================= ==================== ==================================
+Cell area after the tree                      776,986 um2 (50.55%) 771,995 um2 (52.62%)
+Cell area after the global route              788,809 um2 (51.32%) 787,275 um2 (53.67%)
+West / east strip density after the tree      57.7% / 47.8%        60.1% / 46.5%
+Setup after the tree's repair                 -1.016 ns, TNS -13.4 +0.005 ns, TNS 0
+Setup after the global route's repair         -0.668 ns, 10 ends   -0.894 ns, 1 end
+Global-route overflow                         0                    0
+Global-route wire length                      5.71 m               5.50 m
+Nets on guides over 3 x span + 200 um         24                   68
+Detailed route, markers at its end            0                    99
+ECO's own view before it (extracted)          -0.93 ns             -7.66 ns (recovery), hold -0.12 ns
+ECO's own view in its second round          + 0.07 ns              +0.02 ns, hold 0.00 ns
+ECO's routes, markers at their end            0                    80, 137, 285, 382 (stopped)
+============================================= ==================== ==================================
 
 Utilization is ``check-utilization`` on the run's databases (53.67% after the global route; run r16's ECO added 0.4% of cell area). The slacks before the ECO are the flow's own, at the slow corner with estimated or extracted parasitics; none is sign-off's. In its second round the ECO's view is taken after sizing on the extraction of the first round's routes, before its own routes; run r16's figure is from the same point. The -7.66 ns before the ECO is the recovery check of a core reset net that the global route sent on an 8.3 mm detour (below); the ECO's sizing and buffering brought every setup, recovery and hold figure of its own view to zero or better, as in run r16.
 
