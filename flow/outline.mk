@@ -16,11 +16,6 @@
 # The derivative lets each detailed route run up to 30 passes. The release keeps 10, so that its
 # build stays as released. Both outlines place at the density of 0.60 (run r18 placed the derivative
 # at 0.56 and missed setup by 1.1 ns after the tree, against +0.005 ns in run r17).
-#
-# Pin-dense cells. Run r17's markers sat among four- and five-pin gates (a22oi, nand4, nor4) packed
-# side by side in the west strip, whose 100 um windows there held 1,267 signal pins against 1,091 in
-# run r16. The derivative keeps a free site on both sides of such cells in every legalization
-# (flow/cell_padding.tcl); the release keeps none.
 
 OUTLINE ?= release
 ifeq ($(OUTLINE),compact)
@@ -28,13 +23,11 @@ export DIE_AREA = 0 0 2060.24 2890
 export CORE_AREA = 355 355 1705.24 2535
 export COLUMN_WEST_SHARE = 0.78
 export DETAILED_ROUTE_END_ITERATION = 30
-export PIN_DENSE_PADDING = 1
 else ifeq ($(OUTLINE),release)
 export DIE_AREA = 0 0 2092.4 2890
 export CORE_AREA = 355 355 1737.4 2535
 export COLUMN_WEST_SHARE = 0.75
 export DETAILED_ROUTE_END_ITERATION = 10
-export PIN_DENSE_PADDING = 0
 else
 $(error OUTLINE must be release or compact)
 endif

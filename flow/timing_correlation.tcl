@@ -1,7 +1,7 @@
 # Setup slack at the slow corner as sign-off's extraction gives it and as the flow sees it at global
 # route, on the same endpoints, with the five worst extracted paths reported in both views.
 # CHECK_ODB is the global-route database, CORRELATION_SPEF sign-off's slow SPEF of the routed design
-# and CORRELATION_OUT the folder for the tables. PIN_DENSE_PADDING is the outline's (flow/outline.mk).
+# and CORRELATION_OUT the folder for the tables.
 
 source [file join [file dirname [info script]] checks slow_corner.tcl]
 set out $::env(CORRELATION_OUT)
