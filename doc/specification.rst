@@ -367,7 +367,7 @@ Power grid
   The core ring follows the core edge. The TopMetal1 stripes (vertical) keep their 75.6 um pitch and positions, and the TopMetal2 stripes (horizontal, 31 of each supply) do not change, since the height does not. Counted in the floorplan databases, the release has 18 VDD and 19 VSS TopMetal1 stripes inside the ring, and the derivative 18 VDD and 18 VSS: its last VDD stripe (x = 1690.7 um) lies 14 um inside the core's east edge, and the release's last VSS stripe (x = 1728.5 um) falls outside the narrower core, where the ring at x = 1709.5 um takes its place. The SRAM straps belong to the macros' own grid, but their Metal5 straps join the TopMetal1 stripes that cross the macro, and with the column 7.68 um further west the VSS stripe at x = 1577.3 um now lies over the east halo. Each macro's VSS straps therefore meet 10 VSS stripes instead of 11, and its VDD straps 10 VDD stripes as before. Run r16's static drop was 0.073% against 3%, so one stripe in eleven does not matter to it. Sign-off's grid and IR checks and ``check-current`` judge the derivative's own grid.
 
 Clock trunk
-  The root buffer stands above the ``core_clk`` pad at x = 1030 um, and the strip trunks run midway between the core edge and the macros' edge, at x = 573 um in the west (577 um in the release) and x = 1640 um in the east (1660 um). From the root the band runs 457 um to the west foot and 610 um to the east foot, against 469 um and 614 um in the release, and the pad to each foot is about 16 um shorter, with the two sides still within 1 um of each other. Channel taps are fed from 24 um outside the macros' edge, as in the release.
+  The root buffer stands above the ``core_clk`` pad at x = 1030 um, and the strip trunks run midway between the core edge and the macros' edge, at x = 573 um in the west (577 um in the release) and x = 1640 um in the east (1660 um). From the root the band runs 457 um to the west foot and 610 um to the east foot, against 469 um and 614 um in the release, and the pad to each foot is about 16 um shorter, with the two sides still within 1 um of each other. Channel taps are fed from 24 um outside the macros' edge, as in the release. Run r19 measured 3.145 ns of insertion on the rising edge (release 1.1: 2.945 ns) and 3.641 ns at the falling-edge scan lockup latch behind the SMP buffer's clock gate at the north edge, over the specification's 3.5 ns (release 1.1: 3.357 ns).
 
 
 Power grid

@@ -49,4 +49,79 @@ The ECO ended at 16:50, 3 hours 33 minutes after it started (run r16: 61 minutes
 
 The slew and fanout lists of that view hold the same kinds of item as run r16's, which sign-off passed: the output pads' own slew limit under the board's 10 pF, which sign-off takes from the pad's tables, and nets over the fanout limit only by their antenna diodes.
 
-The run then went on to the final report and was stopped by me at 16:51, before the GDS and sign-off, because the work had to land. The record therefore has no sign-off verdict, finished GDS or own check. The ECO's database is in the clone (``build/flow/results/ihp-sg13g2/cardamom/compact_eco/5_2_route.odb``), and ``make signoff OUTLINE=compact THREADS=8 SIGNOFF_ARGS=--record`` in that clone continues from it.
+The run then went on to the final report and was stopped at 16:51, before the GDS and sign-off, so that the work could land.
+
+Sign-off
+--------
+
+The next session went on in the same clone, still at commit 669f951, with ``make signoff OUTLINE=compact THREADS=8 SIGNOFF_ARGS=--record`` at 17:04. Make found every stage up to the ECO up to date and ran the ECO variant's fill cells, final report and GDS, then sign-off (17:07 to 17:33) and the own checks (to 17:44). The clock tree, routes and ECO are therefore those described above.
+
+.. code-block:: text
+
+   PASS  design size structure bench crossings equiv placement parasitics corners antenna coverage clocks
+         sdc exceptions constrained grid power macros ir gatesim rtl lvs mutants drc goals
+   FAIL  electrical   capacitance/func/slow_1p08V_125C: 1 pins over; worst
+                      u_core.u_regfile.smp_timeout[2]$_DFF_PN0_/Q 601.5 fF (at most 600)
+   FAIL  slack        hold/shift/fast_1p32V_m40C: -0.009993 ns, u_core.u_msg_fifo.rd_alive$_DFF_PN0_/Q to
+                      u_core.u_msg_fifo.u_open_sync.stage1$_DFF_PN0_/D; 1 of 15028 endpoints miss
+   OPEN  routing      4 of 5 items passed (top_layer, the 'tool:' row)
+   SIGNOFF FAIL cardamom_compact (not signed off): 25 passed; failed: slack, electrical; open: routing
+
+.. image:: r19/layout_final.png
+   :width: 300
+
+The picture is the final database of the ECO variant (``compact_eco``).
+
+The lock check reads not applicable in the clone, which has no lock beside it; ``make test`` in the checkout compares the lock. ``signoff run signoff/cardamom_compact.toml -D variant=compact_eco --release`` on the same results, with its own ``--out``, is recorded below.
+
+================================ ==================== ==================== =========================
+Figure                           Release 1.1 (r16)    r19                  Specification
+================================ ==================== ==================== =========================
+Setup, slow corner               +0.074 ns            +0.167 ns            no negative slack
+Hold, functional, fast corner    +0.025 ns            +0.042 ns            no negative slack
+Hold, shift, fast corner         +0.017 ns            -0.010 ns            no negative slack
+Pins over capacitance limits     0                    1 (601.5 of 600 fF)  none
+Router violations, DRC, LVS      0, clean, clean      0, clean, clean      clean
+Utilization (check-utilization)  51.53%               53.93%               54% +/- 0.5
+Core clock insertion             3.357 ns             3.641 ns             3.5 ns
+Static IR drop                   0.073%               0.106%               3% per rail
+Current density (check-current)  0.213 of the limit   0.211 of the limit   technology LEF DC limits
+Pad-to-pad latency               12.04 cycles         12.04 cycles         13 core cycles
+Power in the workload            65.1 mW              65.4 mW              (not bounded)
+Cells, cell area                 38,005, 791,980 um2  37,680, 791,167 um2
+================================ ==================== ==================== =========================
+
+The outline meets its purpose: 53.93% of the free core area, inside the band, with the same cell area as release 1.1 to within 0.1%. Three targets miss, each by a small amount:
+
+- Hold in shift mode. The worst path is release 1.1's worst too: ``rd_alive`` into the message FIFO's open synchronizer, whose link-side capture clock passes the test clock mux and the link clock's delay cells. It already has two ``dlygate4sd3_1`` cells. The routed ECO repairs hold in its functional session only, where this path crosses clocks and has no hold check, so nothing repairs it in shift mode. The read-pointer synchronizer inputs follow at +0.004, +0.017 and +0.026 ns.
+- Capacitance. ``smp_timeout[2]`` (``sdfrbpq_2``, the largest size) drives about 2.2 mm of wire from the register file in the north-west, along the north band and down the east strip, to the buffer in front of the discovery engine's timeout compare. The ECO's own final view lists it 1.3 fF over. Its last round only sizes, and the driver has no larger size.
+- Core clock insertion (``check-insertion``). The latest pin is a falling-edge one, the scan lockup latch ``scan_lockup_3_13``, as in release 1.1 (3.357 ns). The core clock pad's input buffer falls 0.21 ns slower than it rises (fast corner, 0.265 against 0.053 ns), and the latch sits behind the SMP buffer's clock gate and five buffer levels at the die's north edge. The rising-edge maximum is 3.145 ns (release 1.1: 2.945 ns), so the derivative's tree is about 0.2 ns later, which takes the latch over the limit.
+
+Every other own check passes, each fault target fails as it must:
+
+============================ ============================================================ =======
+Check                        Result                                                       Fault
+============================ ============================================================ =======
+``check-floorplan``          pass                                                         fails
+``check-scan``               pass, chains of 1687, 1686, 1687 and 1684 registers          fails
+``check-reset-x``            pass                                                         fails
+``check-utilization``        53.93% of the free core area, inside 54% +/- 0.5              fails
+``check-insertion``          3.641 ns at the slow corner, extracted: miss                 fails
+``check-current``            0.211 of the DC limit                                        fails
+``check-latency``            12.04 core cycles (102.43 ns) pad to pad                     fails
+``check-signal-layers``      pass                                                         fails
+``check-pad-map``            67 pads and 68 leads as in the compact pad map               fails
+============================ ============================================================ =======
+
+The worst setup and hold paths of every mode and corner, ten per class, are in ``r19/worst_paths.txt`` (``flow/worst_paths.py``). The least setup slack, +0.167 ns, is a hash way read into the register file's ``answer_word``, then the attach table's compare (+0.30 ns). The global route is run r17's (the same log and the same databases before and after it), so its congestion map is ``r17/congestion_pass10.png``.
+
+A final ECO round that was tried and not kept
+---------------------------------------------
+
+A script on the ECO's result, in shift mode on the ECO's last extraction, put a ``buf_8`` beside ``smp_timeout[2]``'s driver and a ``dlygate4sd1_1`` in front of the four synchronizer inputs within 0.03 ns of a hold miss. Its own view then read hold +0.04 ns and no core pin over its capacitance limit. A third change, which moves the lockup latch's clock pin from its leaf to its clock gate's output, was written but never ran to its end. It could not be routed. In a new session the detailed router stopped with DRT-1231 on a hash way's ``A_DIN[0]`` (a net that the ECO had buffered), which routing that net again from its guides got past, and then left 15 to 24 shorts at its worker boundaries between the new wires and other nets' wires (``smp_timeout[2]`` against ``net15191`` on Metal2 at x = 1732.3 um every 50.4 um) through 30 passes, also with the new wires held to the old guides and with the other nets routed again. Made inside the ECO's own session, before its result is written, the same fixes would not need that read-back. Whether they then route clean is untried, and a full run takes about 6.5 hours, which did not fit this session. Nothing of the script was committed.
+
+What was not run
+----------------
+
+- No views, board timing tables or hand-off notes were built for the derivative, since it is not released.
+- The release check at commit 32cac32 (run r21, ``runs/r21.rst``) rebuilt this layout's detailed route byte for byte; whether its ECO repeats r19's is recorded there.

@@ -50,7 +50,7 @@ The ECO started at 13:48 from the three markers. Its own extracted view before r
    round 1 (12 cells):           666 132 108 22 0
    antenna round 0 (118 nets):   (running)
 
-The first route took 2 hours 14 minutes and cleared the three markers only at its 30th and last pass; run r19's took 73 minutes. The run was stopped by me at 16:51 in the ECO's first antenna round, because the work had to land, so it has no sign-off verdict, finished GDS or own check.
+The first route took 2 hours 14 minutes and cleared the three markers only at its 30th and last pass; run r19's took 73 minutes. The run was stopped at 16:51 in the ECO's first antenna round, because the work had to land, so it has no sign-off verdict, finished GDS or own check.
 
 Release build at this commit
 ----------------------------

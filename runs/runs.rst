@@ -24,7 +24,7 @@ r15   23ee88d                      finished GDS    -0.38    -1.35     +0.02     
 r16   b9b0a50                      finished GDS    +0.07    0         +0.02     0          0           51.5%  38,005 / 0.792 mm2
 r17   b823d38 (compact)            routed ECO      -0.89    -3.8      -0.11     0          99          53.7%  37,304 / 0.787 mm2
 r18   f9f9de1 (compact)            global route    -1.82    -25.6               0                      53.1%  36,741 / 0.779 mm2
-r19   669f951 (compact)            routed ECO      +0.17    0         +0.04     0          0           53.7%  37,304 / 0.787 mm2
+r19   669f951 (compact)            finished GDS    +0.17    0         -0.01     0          0           53.9%  37,680 / 0.791 mm2
 r20   43e8620 (compact)            routed ECO      +0.02    0         -0.14     0          3           53.6%  37,299 / 0.787 mm2
 ===== ============================ =============== ======== ========= ========= ========== =========== ====== ======================
 
@@ -38,4 +38,4 @@ Notes on the columns:
 - Utilization is the placed standard-cell area over the core area left free by the SRAMs and their 10 um halos.
 - r17 is the first run of the compact derivative (``OUTLINE=compact``), stopped during its routed ECO. Its slacks are the flow's own after the global route's repair, its markers the detailed route's at its last pass, and its utilization and cells ``check-utilization`` on the global-route database. Trials c75, c78, c78m, c80 and ko of that outline are in its record.
 - r18 placed the derivative at a density of 0.56 and was stopped during its global route, after the route's timing repair had stalled. Its slacks are the flow's own after that repair, and its utilization and cells are the tree database's (cells counted in the strips, the column and the bands).
-- r19 finished its routed ECO and was stopped before sign-off; its slacks are the ECO's own extracted view at its end. r20 was stopped in its routed ECO; its slacks are the flow's own after the global route's repair, and its hold the ECO's own extracted view before its repair. For both, markers are the detailed route's at its last pass, and utilization and cells are the global-route database's.
+- r19 is sign-off's figures, extracted, on its routed ECO's result (hold -0.010 ns in shift mode at the fast corner, +0.042 ns in functional mode), and its utilization and cells ``check-utilization`` on the final database. r20 was stopped in its routed ECO; its slacks are the flow's own after the global route's repair, and its hold the ECO's own extracted view before its repair. Markers of both are the detailed route's at its last pass (r19's ECO ended with none), and r20's utilization and cells are the global-route database's.
