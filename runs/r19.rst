@@ -54,7 +54,7 @@ The run then went on to the final report and was stopped at 16:51, before the GD
 Sign-off
 --------
 
-The next session went on in the same clone, still at commit 669f951, with ``make signoff OUTLINE=compact THREADS=8 SIGNOFF_ARGS=--record`` at 17:04. Make found every stage up to the ECO up to date and ran the ECO variant's fill cells, final report and GDS, then sign-off (17:07 to 17:33) and the own checks (to 17:44). The clock tree, routes and ECO are therefore those described above.
+The run was continued in the same clone, still at commit 669f951, with ``make signoff OUTLINE=compact THREADS=8 SIGNOFF_ARGS=--record`` at 17:04. Make found every stage up to the ECO up to date and ran the ECO variant's fill cells, final report and GDS, then sign-off (17:07 to 17:33) and the own checks (to 17:44). The clock tree, routes and ECO are therefore those described above.
 
 .. code-block:: text
 
@@ -72,7 +72,7 @@ The next session went on in the same clone, still at commit 669f951, with ``make
 
 The picture is the final database of the ECO variant (``compact_eco``).
 
-The lock check reads not applicable in the clone, which has no lock beside it; ``make test`` in the checkout compares the lock. ``signoff run signoff/cardamom_compact.toml -D variant=compact_eco --release`` on the same results, with its own ``--out``, is recorded below.
+The lock check reads not applicable in the clone, which has no lock beside it; ``make test`` in the checkout compares the lock. ``signoff run signoff/cardamom_compact.toml -D variant=compact_eco --release`` on the same results, with its own ``--out`` (18:53 to 19:09, seven threads), says ``SIGNOFF FAIL``: 26 checks pass (the record check too), and routing fails on its ``top_layer`` item beside slack and electrical, since nothing may be open at a release.
 
 ================================ ==================== ==================== =========================
 Figure                           Release 1.1 (r16)    r19                  Specification
@@ -118,7 +118,7 @@ The worst setup and hold paths of every mode and corner, ten per class, are in `
 A final ECO round that was tried and not kept
 ---------------------------------------------
 
-A script on the ECO's result, in shift mode on the ECO's last extraction, put a ``buf_8`` beside ``smp_timeout[2]``'s driver and a ``dlygate4sd1_1`` in front of the four synchronizer inputs within 0.03 ns of a hold miss. Its own view then read hold +0.04 ns and no core pin over its capacitance limit. A third change, which moves the lockup latch's clock pin from its leaf to its clock gate's output, was written but never ran to its end. It could not be routed. In a new session the detailed router stopped with DRT-1231 on a hash way's ``A_DIN[0]`` (a net that the ECO had buffered), which routing that net again from its guides got past, and then left 15 to 24 shorts at its worker boundaries between the new wires and other nets' wires (``smp_timeout[2]`` against ``net15191`` on Metal2 at x = 1732.3 um every 50.4 um) through 30 passes, also with the new wires held to the old guides and with the other nets routed again. Made inside the ECO's own session, before its result is written, the same fixes would not need that read-back. Whether they then route clean is untried, and a full run takes about 6.5 hours, which did not fit this session. Nothing of the script was committed.
+A script on the ECO's result, in shift mode on the ECO's last extraction, put a ``buf_8`` beside ``smp_timeout[2]``'s driver and a ``dlygate4sd1_1`` in front of the four synchronizer inputs within 0.03 ns of a hold miss. Its own view then read hold +0.04 ns and no core pin over its capacitance limit. A third change moves a falling-edge latch's clock pin from its leaf to its clock gate's output. Run without routing, it took ``scan_lockup_3_13`` from 3.641 to 2.733 ns in shift mode. In that mode it also picked six other lockup latches, four of them on the message FIFO's link-side clocks, which the functional insertion target does not count, so the change belongs in a functional session. It could not be routed. In a new session the detailed router stopped with DRT-1231 on a hash way's ``A_DIN[0]`` (a net that the ECO had buffered), which routing that net again from its guides got past, and then left 15 to 24 shorts at its worker boundaries between the new wires and other nets' wires (``smp_timeout[2]`` against ``net15191`` on Metal2 at x = 1732.3 um every 50.4 um) through 30 passes, also with the new wires held to the old guides and with the other nets routed again. Made inside the ECO's own session, before its result is written, the same fixes would not need that read-back. Whether they then route clean is untried, and a full run takes about 6.5 hours, which did not fit this session. Nothing of the script was committed.
 
 What was not run
 ----------------
