@@ -118,7 +118,7 @@ The worst setup and hold paths of every mode and corner, ten per class, are in `
 A final ECO round that was tried and not kept
 ---------------------------------------------
 
-A script on the ECO's result, in shift mode on the ECO's last extraction, put a ``buf_8`` beside ``smp_timeout[2]``'s driver and a ``dlygate4sd1_1`` in front of the four synchronizer inputs within 0.03 ns of a hold miss. Its own view then read hold +0.04 ns and no core pin over its capacitance limit. A third change moves a falling-edge latch's clock pin from its leaf to its clock gate's output. Run without routing, it took ``scan_lockup_3_13`` from 3.641 to 2.733 ns in shift mode. In that mode it also picked six other lockup latches, four of them on the message FIFO's link-side clocks, which the functional insertion target does not count, so the change belongs in a functional session. It could not be routed. In a new session the detailed router stopped with DRT-1231 on a hash way's ``A_DIN[0]`` (a net that the ECO had buffered), which routing that net again from its guides got past, and then left 15 to 24 shorts at its worker boundaries between the new wires and other nets' wires (``smp_timeout[2]`` against ``net15191`` on Metal2 at x = 1732.3 um every 50.4 um) through 30 passes, also with the new wires held to the old guides and with the other nets routed again. Made inside the ECO's own session, before its result is written, the same fixes would not need that read-back. Whether they then route clean is untried, and a full run takes about 6.5 hours, which did not fit this session. Nothing of the script was committed.
+A script on the ECO's result, in shift mode on the ECO's last extraction, put a ``buf_8`` beside ``smp_timeout[2]``'s driver and a ``dlygate4sd1_1`` in front of the four synchronizer inputs within 0.03 ns of a hold miss. Its own view then read hold +0.04 ns and no core pin over its capacitance limit. A third change moves a falling-edge latch's clock pin from its leaf to its clock gate's output. Run without routing, it took ``scan_lockup_3_13`` from 3.641 to 2.733 ns in shift mode. In that mode it also picked six other lockup latches, four of them on the message FIFO's link-side clocks, which the functional insertion target does not count, so the change belongs in a functional session. It could not be routed. In a new session the detailed router stopped with DRT-1231 on a hash way's ``A_DIN[0]`` (a net that the ECO had buffered), which routing that net again from its guides got past, and then left 15 to 24 shorts at its worker boundaries between the new wires and other nets' wires (``smp_timeout[2]`` against ``net15191`` on Metal2 at x = 1732.3 um every 50.4 um) through 30 passes, also with the new wires held to the old guides and with the other nets routed again. The same buffer and delay cells put into the flow's detailed route of this run (before the ECO) routed clean in a new session within four passes (17, 4, 5, 0 markers), and so they did after that database had been through the ECO's extraction and wire restore once. The trouble therefore lies in what the ECO's own incremental routes leave in the database, not in the changes or in the wire restore. Made inside the ECO's own session, before its result is written, the same fixes would not need that read-back. Whether they then route clean is untried, and a full run takes about 6.5 hours, which did not fit this session. Nothing of the script was committed.
 
 What was not run
 ----------------
