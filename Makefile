@@ -13,7 +13,8 @@ include flow/outline.mk
 ifeq ($(OUTLINE),compact)
 DESIGN_LABEL := cardamom_compact
 FLOW_VARIANT ?= compact
-ECO_VARIANT := compact_eco
+REPAIR_VARIANT := compact_eco
+ECO_VARIANT := compact_final
 OUTLINE_BUILD := build/compact
 OUTLINE_ARG := OUTLINE=compact
 HANDOFF_DOCS := doc/compact
@@ -21,6 +22,7 @@ HANDOFF_VIEWS := views/compact
 else
 DESIGN_LABEL := cardamom
 FLOW_VARIANT ?= base
+REPAIR_VARIANT := eco
 ECO_VARIANT := eco
 OUTLINE_BUILD := build
 OUTLINE_ARG :=
