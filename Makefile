@@ -13,8 +13,7 @@ include flow/outline.mk
 ifeq ($(OUTLINE),compact)
 DESIGN_LABEL := cardamom_compact
 FLOW_VARIANT ?= compact
-REPAIR_VARIANT := compact_eco
-ECO_VARIANT := compact_final
+ECO_VARIANT := compact_eco
 OUTLINE_BUILD := build/compact
 OUTLINE_ARG := OUTLINE=compact
 HANDOFF_DOCS := doc/compact
@@ -22,7 +21,6 @@ HANDOFF_VIEWS := views/compact
 else
 DESIGN_LABEL := cardamom
 FLOW_VARIANT ?= base
-REPAIR_VARIANT := eco
 ECO_VARIANT := eco
 OUTLINE_BUILD := build
 OUTLINE_ARG :=

@@ -1,10 +1,8 @@
 # ROUTED ECO
 # The routed design of the flow variant is repaired on its extracted parasitics by flow/eco.tcl,
-# and the result becomes the detailed route of the repair variant. The derivative's final round
-# (flow/eco_final.tcl) then takes it into the eco variant, and for the release the two variants are
-# one. Fill cells, the final report and the GDS are then ORFS's own stages, run in the eco variant.
+# and the result becomes the detailed route of the eco variant. Fill cells, the final report and
+# the GDS are then ORFS's own stages, run in that variant.
 
-REPAIR_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/cardamom/$(REPAIR_VARIANT)
 ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/cardamom/$(ECO_VARIANT)
 # Antenna rounds stop as soon as none is left; run r13 stopped at three with one net over the
 # ratio (151, 12, 2, then 1). Two full repair rounds: the second repairs what the nets routed again
@@ -16,13 +14,8 @@ ECO_REPAIR_ROUNDS ?= 2
 # whose own stage takes longer than the delay gets a buffer beside it (ns, slow corner).
 ECO_DRIVE_MARGIN ?= 0.1
 ECO_DRIVE_DELAY ?= 0.5
-# Final round: hold margin in shift mode at the fast corner, and the insertion above which a
-# falling-edge latch takes its clock from its clock gate (ns, the specification's 3.5 ns less 0.15)
-ECO_FINAL_HOLD_MARGIN ?= 0.03
-ECO_FINAL_INSERTION ?= 3.35
-orfs_variant = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
-               FLOW_VARIANT=$(1) NUM_CORES=$(THREADS)
-ORFS_ECO := $(call orfs_variant,$(ECO_VARIANT))
+ORFS_ECO := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
+            FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(THREADS)
 
 .PHONY: eco
 
@@ -30,30 +23,15 @@ eco: final
 	$(MAKE) $(ECO_RESULTS)/6_final.gds THREADS=$(THREADS)
 
 # The flow's run target pipes its log through tee, so the stage is judged by the database it writes
-$(REPAIR_RESULTS)/5_2_route.odb: $(RESULTS)/5_2_route.odb $(RESULTS)/5_1_grt.sdc flow/eco.tcl \
+$(ECO_RESULTS)/5_2_route.odb: $(RESULTS)/5_2_route.odb $(RESULTS)/5_1_grt.sdc flow/eco.tcl \
   flow/clock_slew_repair.tcl flow/layer_rc.tcl flow/link_clock_balance.tcl
-	mkdir -p $(REPAIR_RESULTS)
+	mkdir -p $(ECO_RESULTS)
 	rm -f $@
-	cp $(RESULTS)/5_1_grt.sdc $(REPAIR_RESULTS)/5_1_grt.sdc
-	$(call orfs_variant,$(REPAIR_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
+	cp $(RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
 	  ECO_FROM=$(FLOW_VARIANT) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS) \
 	  ECO_DRIVE_MARGIN=$(ECO_DRIVE_MARGIN) ECO_DRIVE_DELAY=$(ECO_DRIVE_DELAY)
 	test -s $@
-
-# FINAL ROUND
-# Fixes on the repair's extraction, in shift mode, what the repair's functional session leaves
-ifneq ($(REPAIR_VARIANT),$(ECO_VARIANT))
-$(ECO_RESULTS)/5_2_route.odb: $(REPAIR_RESULTS)/5_2_route.odb $(REPAIR_RESULTS)/5_1_grt.sdc flow/eco_final.tcl \
-  constraints/shift.sdc flow/layer_rc.tcl
-	mkdir -p $(ECO_RESULTS)
-	rm -f $@
-	cp $(REPAIR_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
-	cp constraints/shift.sdc $(ECO_RESULTS)/5_2_eco_final_shift.sdc
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_final.tcl RUN_LOG_NAME_STEM=5_2_eco_final \
-	  ECO_FROM=$(REPAIR_VARIANT) ECO_FINAL_SDC=5_2_eco_final_shift.sdc ECO_FINAL_HOLD_MARGIN=$(ECO_FINAL_HOLD_MARGIN) \
-	  ECO_FINAL_INSERTION=$(ECO_FINAL_INSERTION)
-	test -s $@
-endif
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_2_route.odb
 	$(ORFS_ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds

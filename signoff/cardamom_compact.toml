@@ -1,10 +1,10 @@
 include = ["signoff/cardamom_compact.limits.toml", "signoff/chip.toml"]
 design = "design.json"
 
-# The derivative's flow variant: compact_final, the routed ECO's final round that make signoff
-# OUTLINE=compact runs, compact_eco for the ECO before that round, or compact for the detailed route
+# The derivative's flow variant: compact_eco, the routed ECO that make signoff OUTLINE=compact runs,
+# or compact for the detailed route before it (-D variant=compact)
 [vars]
-variant = "compact_final"
+variant = "compact_eco"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/cardamom/compact/1_2_yosys.v"
