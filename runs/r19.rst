@@ -115,13 +115,32 @@ Check                        Result                                             
 
 The worst setup and hold paths of every mode and corner, ten per class, are in ``r19/worst_paths.txt`` (``flow/worst_paths.py``). The least setup slack, +0.167 ns, is a hash way read into the register file's ``answer_word``, then the attach table's compare (+0.30 ns). The global route is run r17's (the same log and the same databases before and after it), so its congestion map is ``r17/congestion_pass10.png``.
 
-A final ECO round that was tried and not kept
----------------------------------------------
+Final ECO round
+---------------
 
-A script on the ECO's result, in shift mode on the ECO's last extraction, put a ``buf_8`` beside ``smp_timeout[2]``'s driver and a ``dlygate4sd1_1`` in front of the four synchronizer inputs within 0.03 ns of a hold miss. Its own view then read hold +0.04 ns and no core pin over its capacitance limit. A third change moves a falling-edge latch's clock pin from its leaf to its clock gate's output. Run without routing, it took ``scan_lockup_3_13`` from 3.641 to 2.733 ns in shift mode. In that mode it also picked six other lockup latches, four of them on the message FIFO's link-side clocks, which the functional insertion target does not count, so the change belongs in a functional session. It could not be routed. In a new session the detailed router stopped with DRT-1231 on a hash way's ``A_DIN[0]`` (a net that the ECO had buffered), which routing that net again from its guides got past, and then left 15 to 24 shorts at its worker boundaries between the new wires and other nets' wires (``smp_timeout[2]`` against ``net15191`` on Metal2 at x = 1732.3 um every 50.4 um) through 30 passes, also with the new wires held to the old guides and with the other nets routed again. The same buffer and delay cells put into the flow's detailed route of this run (before the ECO) routed clean in a new session within four passes (17, 4, 5, 0 markers), and so they did after that database had been through the ECO's extraction and wire restore once. The trouble therefore lies in what the ECO's own incremental routes leave in the database, not in the changes or in the wire restore. Made inside the ECO's own session, before its result is written, the same fixes would not need that read-back. Whether they then route clean is untried, and a full run takes about 6.5 hours, which did not fit this session. Nothing of the script was committed.
+A script on the ECO's result, in shift mode on the ECO's last extraction, puts a ``buf_8`` beside a driver of the largest size over its capacitance limit (``smp_timeout[2]``) and a ``dlygate4sd1_1`` in front of each shift-mode hold endpoint within 0.03 ns (the four synchronizer inputs of the message FIFO). A third change moves each falling-edge latch over 3.35 ns of insertion from its leaf to its clock gate's output. Its own view then read hold +0.04 ns, no core pin over its capacitance limit, and ``scan_lockup_3_13`` at 2.733 ns instead of 3.641 ns. In shift mode it also picks six other lockup latches, four of them on the message FIFO's link-side clocks, which the functional insertion target does not count.
+
+Routing those changes took three tries:
+
+- Routing only the nets that the changes touched, in a new session on the ECO's result: the detailed router stopped with DRT-1231 on a hash way's ``A_DIN[0]``, on a net that the ECO had buffered. With that net's wire removed as well it went on, but left 15 to 24 shorts at its worker boundaries (``smp_timeout[2]`` against ``net15191`` on Metal2 at x = 1732.3 um every 50.4 um) through 30 passes, also with the new wires held to the old guides and with the shorted nets routed again.
+- The same cells put into the flow's detailed route of this run (before the ECO) routed clean in a new session within four passes (17, 4, 5, 0 markers), and so they did after that database had been through the ECO's extraction and wire restore once. The trouble therefore lies in what the ECO's own incremental routes leave in the database, not in the changes or in the wire restore.
+- Commit 2e5788e made the round a stage of ``make signoff OUTLINE=compact`` (``flow/eco_final.tcl``, flow variant ``compact_final``): after the changes it removes every signal wire and routes the whole design again from the ECO's guides. The release kept its single ECO variant. The clone was fast-forwarded to 2e5788e at 19:39, which left every earlier stage's inputs as they were (make found them up to date), and the run went on from the ECO's database with ``make signoff OUTLINE=compact THREADS=8 SIGNOFF_ARGS=--record``.
+
+The full route converged more slowly than the flow's own detailed route of this run and did not end clean:
+
+.. code-block:: text
+
+   passes 0-9:   44002 23279 22145 5196 2111 1494 1175 849 613 494
+   passes 10-19: 281 204 184 127 110 110 103 103 65 44
+   passes 20-29: 44 21 21 21 21 21 21 20 20 17
+   antenna round 0: 89 nets over the ratio
+
+The 17 markers (11 shorts, 6 spacing) sit at x = 548 to 568 um, y = 1747 to 1750 um on Metal2 and Metal4, the west strip's read-select spot of runs r17 to r20, and at (794 to 797, 1554) um on Metal5 beside the column's west edge. The route took 2 hours 8 minutes on eight threads (19:41 to 21:49). The run was stopped at 21:57 in the diode repair's route, so that the work could land, and commit ac0430e took the stage out again: it does not give a clean route, and ``make signoff OUTLINE=compact`` builds r19's signed result as recorded above without it. The round's script stays in commit 2e5788e.
+
+The misses above therefore stand. Two ways on are open: the same changes made inside the ECO's own session before its result is written (where the ECO's incremental routes work, but a full run takes about 6.5 hours), or a full route from the guides given more passes or the west strip's read selects spread before the ECO.
 
 What was not run
 ----------------
 
 - No views, board timing tables or hand-off notes were built for the derivative, since it is not released.
-- The release check at commit 32cac32 (run r21, ``runs/r21.rst``) rebuilt this layout's detailed route byte for byte; whether its ECO repeats r19's is recorded there.
+- Run r21 (``runs/r21.rst``), a fresh clone of commit 32cac32, rebuilt this layout's detailed route byte for byte; it was stopped in its ECO.

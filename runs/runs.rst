@@ -26,6 +26,7 @@ r17   b823d38 (compact)            routed ECO      -0.89    -3.8      -0.11     
 r18   f9f9de1 (compact)            global route    -1.82    -25.6               0                      53.1%  36,741 / 0.779 mm2
 r19   669f951 (compact)            finished GDS    +0.17    0         -0.01     0          0           53.9%  37,680 / 0.791 mm2
 r20   43e8620 (compact)            routed ECO      +0.02    0         -0.14     0          3           53.6%  37,299 / 0.787 mm2
+r21   32cac32 (compact)            routed ECO      -0.89    -3.8      -0.11     0          0           53.7%  37,304 / 0.787 mm2
 ===== ============================ =============== ======== ========= ========= ========== =========== ====== ======================
 
 Notes on the columns:
@@ -39,3 +40,4 @@ Notes on the columns:
 - r17 is the first run of the compact derivative (``OUTLINE=compact``), stopped during its routed ECO. Its slacks are the flow's own after the global route's repair, its markers the detailed route's at its last pass, and its utilization and cells ``check-utilization`` on the global-route database. Trials c75, c78, c78m, c80 and ko of that outline are in its record.
 - r18 placed the derivative at a density of 0.56 and was stopped during its global route, after the route's timing repair had stalled. Its slacks are the flow's own after that repair, and its utilization and cells are the tree database's (cells counted in the strips, the column and the bands).
 - r19 is sign-off's figures, extracted, on its routed ECO's result (hold -0.010 ns in shift mode at the fast corner, +0.042 ns in functional mode), and its utilization and cells ``check-utilization`` on the final database. r20 was stopped in its routed ECO; its slacks are the flow's own after the global route's repair, and its hold the ECO's own extracted view before its repair. Markers of both are the detailed route's at its last pass (r19's ECO ended with none), and r20's utilization and cells are the global-route database's.
+- r21 rebuilt r19's layout at a later commit and was stopped in its routed ECO; its databases before the ECO are r19's, so its figures are r17's and r19's after the global route (the markers the detailed route's at its end).
