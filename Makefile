@@ -14,6 +14,7 @@ ifeq ($(OUTLINE),compact)
 DESIGN_LABEL := cardamom_compact
 FLOW_VARIANT ?= compact
 ECO_VARIANT := compact_eco
+ECO_SCRIPT := flow/eco_final.tcl
 OUTLINE_BUILD := build/compact
 OUTLINE_ARG := OUTLINE=compact
 HANDOFF_DOCS := doc/compact
@@ -22,6 +23,7 @@ else
 DESIGN_LABEL := cardamom
 FLOW_VARIANT ?= base
 ECO_VARIANT := eco
+ECO_SCRIPT := flow/eco.tcl
 OUTLINE_BUILD := build
 OUTLINE_ARG :=
 HANDOFF_DOCS := doc
