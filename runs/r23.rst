@@ -55,7 +55,7 @@ The repair wrote its result at 03:01, 3 hours 16 minutes after the ECO started, 
 
 The ECO's view reads the latch at 3.641 ns, exactly ``check-insertion``'s figure on run r19, and the open synchronizer at -0.0100 ns, exactly sign-off's shift-mode figure. The eight ``gen_word[3]`` endpoints came within the margin because the latch's buffer loads that clock gate a little more. The round's incremental route counted 687, 142, 120, 34, 34 markers in its first passes.
 
-The round's route ended clean at its ninth pass (687 142 120 34 34 13 10 10 0), one antenna round routed one net (39 markers, then 0), and the ECO wrote its result at 03:44, 3 hours 59 minutes after it started. Its own view on the extraction of the final routes:
+The round's route ended clean at its ninth pass (687 142 120 34 34 13 10 10 0), one antenna round routed one net (39 markers, then 0), and the ECO wrote its result at 03:33, 3 hours 48 minutes after it started. Its own view on the extraction of the final routes:
 
 .. code-block:: text
 
@@ -66,4 +66,21 @@ The round's route ended clean at its ninth pass (687 142 120 34 34 13 10 10 0), 
 
 The one hold miss in that view is a scan input of the east output registers, in the flow's functional constraints, which leave ``scan_en`` free so that the shift paths get hold repair. It follows a moved lockup latch, which now opens earlier; the round's hold repair saw it on estimated wires and left it 0.02 ns short on the routed ones. Sign-off's functional mode holds ``scan_en`` low.
 
-The run went on to the fill, final report, GDS and sign-off, which were running when this record was first written.
+Sign-off
+--------
+
+Make went on to the fill, final report and GDS (``make gds-final``) and started sign-off at about 03:35. Its results at 03:53, before the run was stopped to land:
+
+.. code-block:: text
+
+   FAIL  electrical   fail pending/capacitance/*/slow_1p08V_125C: nothing fails under the pending row ... remove the row
+   FAIL  slack        fail pending/hold/shift/fast_1p32V_m40C: nothing fails under the pending row ... remove the row
+   FAIL  clocks       fail slew/func/typ_1p20V_25C: 294.44 ps (at most 150), scan_lockup_0_2/GATE_N; 1 of 6758 pins over
+                      fail slew/shift/typ_1p20V_25C: 294.44 ps (at most 150), scan_lockup_0_2/GATE_N; 1 of 6758 pins over
+   OPEN  routing      4 of 5 items passed (top_layer, the 'tool:' row)
+   PASS  design size structure bench placement antenna crossings equiv parasitics corners grid coverage macros
+         sdc exceptions constrained power ir gatesim lvs rtl
+
+Two of run r19's three misses are gone: no pin is over its capacitance limit, and shift-mode hold is met (worst +0.0396 ns at the fast corner; functional hold at the fast corner is met too). Their pending rows were removed, as sign-off asks. One new miss came with the round: the buffer that now clocks ``scan_lockup_0_2`` stands at its clock gate and drives the latch's whole wire, and the latch's clock pin sees 294 ps of slew against the 150 ps limit. The round must place that buffer near the latch or drive the wire harder; it is a pending row. ``scan_lockup_3_13``'s pin is within the limit.
+
+Sign-off's DRC and mutant checks, the verdict line and the own checks (``check-insertion`` among them) had not finished when the run was stopped, so the insertion figure of this layout is not measured yet, and the pending row ``compact_insertion`` keeps run r19's figure.
