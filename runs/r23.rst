@@ -83,4 +83,15 @@ Make went on to the fill, final report and GDS (``make gds-final``) and started 
 
 Two of run r19's three misses are gone: no pin is over its capacitance limit, and shift-mode hold is met (worst +0.0396 ns at the fast corner; functional hold at the fast corner is met too). Their pending rows were removed, as sign-off asks. One new miss came with the round: the buffer that now clocks ``scan_lockup_0_2`` stands at its clock gate and drives the latch's whole wire, and the latch's clock pin sees 294 ps of slew against the 150 ps limit. The round must place that buffer near the latch or drive the wire harder; it is a pending row. ``scan_lockup_3_13``'s pin is within the limit.
 
-Sign-off's DRC and mutant checks, the verdict line and the own checks (``check-insertion`` among them) had not finished when the run was stopped, so the insertion figure of this layout is not measured yet, and the pending row ``compact_insertion`` keeps run r19's figure.
+Sign-off then passed DRC and the mutants and ended ``SIGNOFF FAIL cardamom_compact (not signed off): 24 passed; failed: slack, clocks, electrical; open: routing``, where slack and electrical fail only on the two stale pending rows. The own checks ran as far as ``check-insertion`` before the run was stopped at 04:05 to land:
+
+.. code-block:: text
+
+   FLOORPLAN CHECK PASS (utilization 54.0%, scan chains 1687 1686 1687 1684), fault target fails as required
+   SCAN PASS, RESET X PASS, each fault target fails as required
+   UTILIZATION PASS: 53.98% of the free core area, target 54% +/- 0.5
+   core_clk registers   5909 pins  max 3.249 ns (latest gen_slot[2].gen_word[3].data[0]/CLK)
+     on the falling edge   5 pins  max 3.069 ns (latest scan_lockup_3_13/GATE_N)
+   INSERTION PASS: 3.249 ns to the latest core_clk register, limit 3.5 ns
+
+The latch went from 3.641 to 3.069 ns. The rising-edge maximum rose from 3.145 to 3.249 ns, at the registers behind the same clock gate, which now also drives the latch's buffer. The pending row ``compact_insertion`` is removed. ``check-current``, ``check-latency``, ``check-signal-layers`` and ``check-pad-map`` did not run.
