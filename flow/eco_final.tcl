@@ -40,6 +40,8 @@ proc limit_buffers {} {
   }
 }
 
+set ::eco_final_latch_pins {}
+
 # CLOCK INSERTION
 # The core clock pad's input buffer falls 0.21 ns slower than it rises (fast corner), so the
 # registers on the falling edge, the scan lockup latches, set the insertion maximum. Run r19's
@@ -47,6 +49,11 @@ proc limit_buffers {} {
 # behind its clock gate. A latch over ECO_FINAL_INSERTION gets a buffer of its own on its clock
 # gate's output. The gates are size 1: tied straight to one, the latch's wire slowed the gated
 # tree by 0.3 to 0.5 ns and its registers missed hold (trial on run r21's routed database).
+# The latches stand far from their gates (run r23: 783 and 905 um), and one buf_8 at the gate
+# drove the whole wire: the incremental route took scan_lockup_0_2's round the core's west edge
+# over five layers, and sign-off read 294 ps of clock slew at the typical corner (limit 150 ps).
+# So more buf_8 repeaters follow along the straight line to the latch, one for every
+# ECO_FINAL_LATCH_SPAN of Manhattan distance, and each drives a short wire of its own.
 # An earlier latch clock shortens the hold of the register after it in functional mode, which the
 # hold repair of this round then sees. Latency is read as check-insertion reads it, from the later
 # transition less half a period.
@@ -72,12 +79,25 @@ proc latch_buffers {} {
     }
     $iterm disconnect
     $iterm connect $net
-    lassign [$driver getAvgXY] found x y
-    set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] \
-                  -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-                  -buffer_name eco_final_latch$count -net_name eco_final_latch_net$count]
-    utl::info FLW 989 [format "%s at %.3f ns moved from %s to %s behind %s" [get_full_name $pin] $insertion \
-                         [$leaf getName] [$net getName] [get_name $buffer]]
+    lassign [$driver getAvgXY] found x0 y0
+    lassign [$iterm getAvgXY] found x1 y1
+    set distance [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+    set stages [expr {max(1, int(ceil($distance / $::env(ECO_FINAL_LATCH_SPAN))))}]
+    # Each insert_buffer with the latch as its load goes between the latch and the buffer before
+    # it, so the stages are inserted from the gate towards the latch.
+    set buffers {}
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set x [expr {$x0 + int(round(($x1 - $x0) * $stage / double($stages)))}]
+      set y [expr {$y0 + int(round(($y1 - $y0) * $stage / double($stages)))}]
+      set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] \
+                    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                    -buffer_name eco_final_latch${count}_$stage -net_name eco_final_latch_net${count}_$stage]
+      lappend buffers [get_name $buffer]
+      lappend ::eco_final_latch_pins [get_full_name [get_pins [get_name $buffer]/A]]
+    }
+    lappend ::eco_final_latch_pins [get_full_name $pin]
+    utl::info FLW 989 [format "%s at %.3f ns moved from %s to %s behind %s (%.0f um)" [get_full_name $pin] \
+                         $insertion [$leaf getName] [$net getName] [join $buffers { }] $distance]
     incr count
   }
 }
@@ -142,6 +162,14 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 # RESULT
 # The last extraction is also read in shift mode for the log. Sign-off extracts the result again.
 extract_and_report 5_2_eco_final
+# Clock slew along the latches' new clock paths (sign-off limits it to 150 ps at the typical corner,
+# which this session does not load)
+foreach pin $::eco_final_latch_pins {
+  foreach scene {slow fast} {
+    utl::info FLW 988 [format "clock slew %s %s: %.0f ps" $scene $pin \
+      [expr {1000 * max([get_property [get_pins $pin] slew_max_rise], [get_property [get_pins $pin] slew_max_fall])}]]
+  }
+}
 shift_mode 1
 report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -format end
 shift_mode 0

@@ -15,10 +15,12 @@ ECO_REPAIR_ROUNDS ?= 2
 # whose own stage takes longer than the delay gets a buffer beside it (ns, slow corner).
 ECO_DRIVE_MARGIN ?= 0.1
 ECO_DRIVE_DELAY ?= 0.5
-# Final round: hold margin in shift mode at the fast corner, and the insertion above which a
-# falling-edge latch takes its clock from its clock gate (ns, the specification's 3.5 ns less 0.15)
+# Final round: hold margin in shift mode at the fast corner, the insertion above which a
+# falling-edge latch takes its clock from its clock gate (ns, the specification's 3.5 ns less 0.15),
+# and the Manhattan distance that each buf_8 on that clock path drives at most (um; run r23's
+# single buffer drove 783 um to scan_lockup_0_2 and broke the clock slew limit)
 ifeq ($(ECO_SCRIPT),flow/eco_final.tcl)
-ECO_SCRIPT_ARGS := ECO_FINAL_HOLD_MARGIN=0.03 ECO_FINAL_INSERTION=3.35
+ECO_SCRIPT_ARGS := ECO_FINAL_HOLD_MARGIN=0.03 ECO_FINAL_INSERTION=3.35 ECO_FINAL_LATCH_SPAN=300
 endif
 ORFS_ECO := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
             FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(THREADS)
