@@ -95,3 +95,14 @@ Sign-off then passed DRC and the mutants and ended ``SIGNOFF FAIL cardamom_compa
    INSERTION PASS: 3.249 ns to the latest core_clk register, limit 3.5 ns
 
 The latch went from 3.641 to 3.069 ns. The rising-edge maximum rose from 3.145 to 3.249 ns, at the registers behind the same clock gate, which now also drives the latch's buffer. The pending row ``compact_insertion`` is removed. ``check-current``, ``check-latency``, ``check-signal-layers`` and ``check-pad-map`` did not run.
+
+The next session ran those four checks and their fault targets in the same clone on r23's results, with the signoff target's own arguments (``make -k check-current ... check-pad-map-fault OUTLINE=compact CHECK_ODB=... SPEF=<sign-off's slow extraction> THREADS=4``):
+
+.. code-block:: text
+
+   CURRENT PASS: worst 0.211 of the technology LEF's DC limit          (fault: CURRENT FAIL ... on Metal1)
+   LATENCY PASS: 12.04 core cycles (102.43 ns) pad to pad, limit 13     (fault: LATENCY FAIL: 13.37 core cycles)
+   SIGNAL LAYERS PASS: no wire or via of 37564 signal and clock nets above Metal5   (fault: 1 net)
+   PAD MAP PASS: 67 pads and 68 leads as in doc/compact/pad_map.rst    (fault: 5 items, west_data[4] and [5])
+
+Every own check thus passed on r23's result, each fault target failing as required; sign-off's clock slew miss stands.
