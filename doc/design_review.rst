@@ -163,7 +163,7 @@ A part that needs a stage or script that has not run yet says "not yet run".
      - The band of 54% +/- 0.5 on the compact core allows 784,850 to 799,520 um2 of cells, 0.9% either side of run r16's figure, while the plan's own allowance for the tree and repair (15 to 20%) moves the cell area by about 18,750 um2 either way. The specification's limit is a die-area band, which the fixed die meets by construction, so only the measured utilization can show a miss.
      - moderate
      - The derivative's cell area after the tree and repair is measured in a placement trial before the first run, and the outline is refitted if the figure scaled to the final database would leave the band. ``check-utilization`` holds the final figure.
-     - trials c78 and c75 and runs r17 and r20: ``check-utilization`` after the tree and after the global route (53.67% and 53.62%, runs/r17.rst and runs/r20.rst); on run r19's final database 53.93%, inside the band (runs/r19.rst)
+     - trials c78 and c75 and runs r17 and r20: ``check-utilization`` after the tree and after the global route (53.67% and 53.62%, runs/r17.rst and runs/r20.rst); on run r19's final database 53.93% and on run r24's (release 2.0) 53.99%, inside the band (runs/r19.rst, runs/r24.rst)
    * - F2
      - The compact section measured utilization on the rows (1349.76 x 2177.28 um less the macros), where the release's sizing figure counted the full 2180 um. The same cells read 0.18 points apart on the two bases, over a third of the band.
      - minor
@@ -178,7 +178,7 @@ A part that needs a stage or script that has not run yet says "not yet run".
      - The section claimed 17 TopMetal stripes of each supply in both layouts. Counted in the floorplan databases there are 18 VDD and 19 VSS TopMetal1 stripes in the release and 18 and 18 in the derivative, and with the column 7.68 um further west the VSS stripe at x = 1577.3 um lies over the halo, so each macro's VSS straps meet 10 VSS stripes instead of 11.
      - minor
      - The section gives the counts per supply and layer and the crossings per macro. The grid is not changed, since run r16's static drop was 0.073% against 3%.
-     - sign-off's grid and IR checks (pass, static drop 0.106%) and ``check-current`` (0.211 of the limit) on run r19 (runs/r19.rst)
+     - sign-off's grid and IR checks (pass, static drop 0.106%) and ``check-current`` (0.211 of the limit) on run r19 (runs/r19.rst) and the same figures on run r24 (runs/r24.rst)
    * - M1
      - A request is outstanding at a restart and its slot is quarantined for ``SMP_TIMEOUT`` from the restart. Two quick restarts bring the walk bit back, the slot is reused, and the old response, still within twice ``SMP_TIMEOUT`` of its request, is taken as the new answer.
      - serious

@@ -28,7 +28,8 @@ r19   669f951 (compact)            finished GDS    +0.17    0         -0.01     
 r20   43e8620 (compact)            routed ECO      +0.02    0         -0.14     0          3           53.6%  37,299 / 0.787 mm2
 r21   32cac32 (compact)            routed ECO      -0.89    -3.8      -0.11     0          0           53.7%  37,304 / 0.787 mm2
 r22   250a10e (compact)            routed ECO      -0.89    -3.8      -0.11     0          0           53.7%  37,304 / 0.787 mm2
-r23   6af6028 (compact)            routed ECO      +0.17              +0.04     0          0           53.7%  37,304 / 0.787 mm2
+r23   6af6028 (compact)            finished GDS    +0.17              +0.04     0          0           53.7%  37,304 / 0.787 mm2
+r24   bf4efb6, cc9de1d (compact)   finished GDS    +0.17    0         +0.02     0          0           54.0%  37,734 / 0.792 mm2
 ===== ============================ =============== ======== ========= ========= ========== =========== ====== ======================
 
 Notes on the columns:
@@ -44,3 +45,4 @@ Notes on the columns:
 - r19 is sign-off's figures, extracted, on its routed ECO's result (hold -0.010 ns in shift mode at the fast corner, +0.042 ns in functional mode), and its utilization and cells ``check-utilization`` on the final database. r20 was stopped in its routed ECO; its slacks are the flow's own after the global route's repair, and its hold the ECO's own extracted view before its repair. Markers of both are the detailed route's at its last pass (r19's ECO ended with none), and r20's utilization and cells are the global-route database's.
 - r21 rebuilt r19's layout at a later commit and was stopped in its routed ECO; its databases before the ECO are r19's, so its figures are r17's and r19's after the global route (the markers the detailed route's at its end).
 - r22 ran only the ECO, on r21's databases, and was stopped in it; its figures are r21's. r23 is a clean checkout whose databases before the ECO are r19's; its slacks are the ECO's own extracted view after the repair, before the final round, and its markers, utilization and cells r19's and r17's before the ECO.
+- r24 took r23's databases up to the detailed route and ran the ECO, GDS, sign-off and own checks; its figures are sign-off's, extracted (hold +0.018 ns at the fast corner in both modes), and its utilization ``check-utilization`` on the final database (53.99%), with sign-off's placed cells and cell area. r23's stage is its finished GDS and sign-off (``runs/r23.rst``).
