@@ -369,7 +369,7 @@ Power grid
 Clock trunk
   The root buffer stands above the ``core_clk`` pad at x = 1030 um, and the strip trunks run midway between the core edge and the macros' edge, at x = 573 um in the west (577 um in the release) and x = 1640 um in the east (1660 um). From the root the band runs 457 um to the west foot and 610 um to the east foot, against 469 um and 614 um in the release, and the pad to each foot is about 16 um shorter, with the two sides still within 1 um of each other. Channel taps are fed from 24 um outside the macros' edge, as in the release. Run r19 measured 3.145 ns of insertion on the rising edge (release 1.1: 2.945 ns) and 3.641 ns at the falling-edge scan lockup latch behind the SMP buffer's clock gate at the north edge, over the specification's 3.5 ns (release 1.1: 3.357 ns).
 
-  The derivative's ECO therefore gives each falling-edge latch whose insertion is over 3.35 ns an ``sg13g2_buf_8`` of its own on its clock gate's output, which skips the gated tree's four buffer levels. The gates are ``sg13g2_slgcp_1``, too small to drive the latch's wire themselves. The latches stand 780 to 910 um from their gates, and in run r23 the one buffer drove that whole wire: ``scan_lockup_0_2``'s clock pin saw 294 ps of slew at the typical corner against the 150 ps limit. More ``sg13g2_buf_8`` repeaters therefore follow on the straight line from the gate to the latch, one for every 300 um of Manhattan distance (three buffers for 783 um), so that each drives a short wire of its own. The latch then opens earlier (by 0.66 ns in the trial recorded with run r22), which only shortens the hold of the register after it, and the ECO's hold repair sees that path in functional mode. In shift mode the latch still launches half a scan period before the next register captures.
+  The derivative's ECO therefore gives each falling-edge latch whose insertion is over 3.35 ns an ``sg13g2_buf_8`` of its own on its clock gate's output, which skips the gated tree's four buffer levels. The gates are ``sg13g2_slgcp_1``, too small to drive the latch's wire themselves. The latches stand 780 to 910 um from their gates, and in run r23 the one buffer drove that whole wire: ``scan_lockup_0_2``'s clock pin saw 294 ps of slew at the typical corner against the 150 ps limit. More ``sg13g2_buf_8`` repeaters therefore follow on the straight line from the gate to the latch, one for every 300 um of Manhattan distance (three buffers for 783 um), so that each drives a short wire of its own. In run r24 the latches' clock pins read 29 and 42 ps at the typical corner, and ``scan_lockup_3_13`` came to 3.452 ns, since the ECO's incremental route took the first nets of each path round the core's west edge. The latch then opens earlier (by 0.66 ns in the trial recorded with run r22), which only shortens the hold of the register after it, and the ECO's hold repair sees that path in functional mode. In shift mode the latch still launches half a scan period before the next register captures.
 
 
 Power grid
