@@ -12,7 +12,7 @@ The package, the lead numbers, the unbonded lead 25 and the supply pairs of each
 Pad table
 ---------
 
-The table below is generated. It is printed from the derivative's floorplan database by ``make pad-table OUTLINE=compact`` (flow/checks/pad_table.tcl) into build/compact/checks/pad_map/pad_table.rst and pasted here unchanged. ``make check-pad-map OUTLINE=compact`` holds this table to a database. The columns are those of the release's pad table.
+The table below is generated. It is printed from the derivative's floorplan database by ``make pad-table OUTLINE=compact`` (flow/checks/pad_table.tcl) into build/compact/checks/pad_map/pad_table.rst and pasted here unchanged. Printed from run r24's final database (release 2.0) by ``make pad-table OUTLINE=compact CHECK_ODB=<its 6_final.odb>``, the table is the same line for line, and ``make check-pad-map OUTLINE=compact`` holds this table to a database (it passed on run r24). The columns are those of the release's pad table.
 
 ==== ================= =========================== ====== =================== ===== =========================== =================== ===== ======= =======
 Lead Name              Function                    Dir    Cell                Drive IO pair                     Core pair           Side  X (um)  Y (um)
