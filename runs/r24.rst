@@ -99,3 +99,10 @@ Every own check passed on the ECO's final database and each fault target failed 
 The latch ``scan_lockup_3_13`` is 48 ps inside the insertion limit. The trial read 3.335 ns on placement estimates; the repeaters' detours round the west edge added about 0.12 ns. Release 1.1 has 0.14 ns at its latest latch.
 
 The picture is the ECO's final database (``r24/layout_final.png``); the worst setup and hold paths of every mode and corner, ten per class, are in ``r24/worst_paths.txt`` (``flow/worst_paths.py`` on the first sign-off's timing tables). The flow before the ECO is run r23's, whose global route and congestion are run r17's (``r17/congestion_pass10.png``).
+
+Release check and hand-off
+--------------------------
+
+``signoff run signoff/cardamom_compact.toml -D variant=compact_eco -j 8 --release --out build/signoff/cardamom_compact_release`` on the same results at cc9de1d says ``SIGNOFF FAIL cardamom_compact (not signed off): 28 passed; failed: routing``, on the ``top_layer`` item alone, since the release bars allow nothing open; release 1.1 gets the same verdict.
+
+From this run, in the clone of cc9de1d: ``make board-timing-doc OUTLINE=compact BOARD_TIMING_RUN=r24`` wrote ``doc/compact/board_timing.rst``; ``make views OUTLINE=compact VIEWS_SIGNOFF=build/signoff/cardamom_compact_open`` and ``make views-commit`` with the same arguments wrote ``views/compact/`` from the ``SIGNOFF OPEN`` run's folder (summary: verdict OPEN, DRC, LVS and IR pass, drop 0.106% VDD and 0.086% VSS); ``make pad-table OUTLINE=compact`` on the final database printed the pad table of ``doc/compact/pad_map.rst`` line for line. CI (``.ci/run`` under ``env -i`` with an empty ``HOME``, four threads) passed at bf4efb6 in 13 minutes 45 seconds and at 6fb8517 in 12 minutes 15 seconds, beside this run.
