@@ -20,6 +20,7 @@ module east_tx (
   input  logic [63:0] smp_req_addr,
 
   output logic        east_boundary,
+  output logic        decision_sent,
 
   output logic        east_clk,
   output logic [15:0] east_data,
@@ -208,6 +209,10 @@ module east_tx (
 
   // No request beat is left after this cycle, so a core reset taken now cuts no message
   assign east_boundary = !(send_request_start || (request_active && request_beat != 3'd4));
+
+  // The output registers take a decision beat in this cycle. A core clear that starts now still
+  // lets them take it, while a decision still queued or in the merge register is cleared unsent.
+  assign decision_sent = send_cycle && (send_queued || send_fresh);
 
   // OUTPUT REGISTERS on dec_clk_q
 

@@ -285,7 +285,6 @@ module ert_core #(
   logic [15:0] decision_beat;
   logic        decision_valid_next;
   logic [15:0] decision_beat_next;
-  logic        lookup_event;
 
   lookup_merge u_lookup_merge (
     .clk                 (clk),
@@ -304,12 +303,12 @@ module ert_core #(
     .decision_valid      (decision_valid),
     .decision_beat       (decision_beat),
     .decision_valid_next (decision_valid_next),
-    .decision_beat_next  (decision_beat_next),
-    .lookup_event        (lookup_event)
+    .decision_beat_next  (decision_beat_next)
   );
 
   // EAST TRANSMIT
 
+  logic        lookup_event;
   logic        smp_req_valid;
   logic        smp_req_ready;
   logic [15:0] smp_req_header;
@@ -333,6 +332,7 @@ module ert_core #(
     .smp_req_header      (smp_req_header),
     .smp_req_addr        (smp_req_addr),
     .east_boundary       (east_boundary),
+    .decision_sent       (lookup_event),
     .east_clk            (east_clk),
     .east_data           (east_data),
     .east_valid          (east_valid),

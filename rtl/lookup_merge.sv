@@ -20,8 +20,7 @@ module lookup_merge (
   output logic        decision_valid,
   output logic [15:0] decision_beat,
   output logic        decision_valid_next,
-  output logic [15:0] decision_beat_next,
-  output logic        lookup_event
+  output logic [15:0] decision_beat_next
 );
 
   localparam logic [1:0] RESULT_DIRECT      = 2'd0;
@@ -95,7 +94,5 @@ module lookup_merge (
       decision_beat  <= decision_beat_next;
     end
   end
-
-  assign lookup_event = decision_valid;
 
 endmodule
