@@ -160,6 +160,7 @@ module cardamom_tb;
   realtime      answer_delay [logic [71:0]];   // fixed delay of a key's first answer
   int           late_first [logic [71:0]];     // first answer after this percentage of SMP_TIMEOUT
   bit           slow_answers;
+  bit           quick_answers;                 // every answer 1 to 10 core cycles after its request
 
   // slot use and the quarantine after a reset
   smp_request   slot_last [8];
@@ -231,6 +232,7 @@ module cardamom_tb;
     expected_drops = 0;
     late_percent = 150;
     slow_answers = 1'b0;
+    quick_answers = 1'b0;
     reset_end = 0;
     quarantine_floor = 32'h10000;
     reset_checked = 1'b0;
@@ -643,6 +645,8 @@ module cardamom_tb;
       s.due = $realtime + 100 + ($urandom % 900);
       if (slow_answers && r.discover)
         s.due = $realtime + 3000 + ($urandom % 2000);
+      if (quick_answers)
+        s.due = $realtime + (1 + $urandom % 10) * period_ns;
       if (answer_delay.exists(key) && repeat_number == 0)
         s.due = $realtime + answer_delay[key];
       if (anchor_enabled && key == anchor_key && repeat_number == 0) begin
@@ -1464,6 +1468,99 @@ module cardamom_tb;
                              count_after - count_before, board.answered - answered_before));
     endtask
 
+    // Quick answers let a walk open with DISCOVERs close together on the east bus while OPENs still
+    // arrive at the full rate, so decisions wait behind each request. The frame that sets core_reset
+    // stops before its last rising edge and lets it go at a step after the walk's second DISCOVER
+    // header, so the reset is taken as a request ends. Decisions cleared from the queue then are not
+    // sent and must not reach LOOKUP_COUNT.
+    task core_reset_behind_requests();
+      expander_node left;
+      expander_node right;
+      expander_node behind;
+      logic [31:0]  count_before;
+      logic [31:0]  count_after;
+      int           answered_before;
+      int           edges;
+      int           walk_mark;
+      realtime      offset;
+      note("core resets set during DISCOVERs with decisions queued behind them, 12 points");
+      quiesce();
+      write_register(REG_SMP_TIMEOUT, 32'd1000);
+
+      // one expander on each wide port, a second level behind port 0
+      left = add_expander(24 + $urandom % 17, 4);
+      add_drives(left, 4, 10);
+      behind = add_expander(10, 1);
+      behind.connect(0, DEVICE_EXPANDER, left.address);
+      add_drives(behind, 1, 6);
+      left.connect(14, DEVICE_EXPANDER, behind.address);
+      right = add_expander(24 + $urandom % 17, 4);
+      add_drives(right, 4, 10);
+      attach_expander(0, left);
+      attach_expander(1, right);
+
+      quick_answers = 1'b1;
+      stream_spacing = 0;
+      read_register(REG_LOOKUP_COUNT, count_before);
+      answered_before = board.answered;
+      for (int k = 0; k < 12; k++) begin
+        offset = (0.6 * k + ($urandom % 100) / 100.0) * period_ns;
+        edges = spi.final_edges;
+        fork
+          begin
+            wait (spi.final_edges != edges);
+            reset_model($realtime, 1'b1);
+          end
+        join_none
+        fork
+          spi.write_register_parked(REG_CONTROL, 32'h1);
+        join_none
+
+        // walk with OPENs at the full rate
+        walk_mark = east.discovers;
+        announce_phys();
+        predict_walk();
+        if (k == 0)
+          send_broadcast(8 + $urandom % 16);
+        stream_run = 1'b1;
+
+        // last SPI edge at a step after the second DISCOVER header
+        wait (spi.parked);
+        wait (east.discovers >= walk_mark + 2);
+        #(offset);
+        spi.resume = 1'b1;
+        wait (spi.final_edges != edges);
+        stream_run = 1'b0;
+
+        // Answers to requests from before the reset are never sent. A late one would free its
+        // quarantined slot early, which the slot checks do not allow for.
+        hold_answers = 1'b1;
+        #((30 + $urandom % 171) * period_ns);
+        wait_urgent_sent();
+        fork
+          begin
+            #(50.0 + 39 * 100.0 - 10.0);
+            board.level_now = LEVEL_OPTIONAL;
+          end
+        join_none
+        spi.write_register(REG_CONTROL, 0);
+        clear_slots(spi.last_edge, smp_timeout);
+        held_answers.delete();
+        hold_answers = 1'b0;
+        wait_west_ready();
+        board.walk_commit();
+
+        read_register(REG_LOOKUP_COUNT, count_after);
+        if (count_after - count_before != 32'(board.answered - answered_before))
+          board.fail($sformatf("LOOKUP_COUNT rose by %0d over a core reset set %0.1f core cycles after a DISCOVER header, decisions seen %0d",
+                               count_after - count_before, offset / period_ns, board.answered - answered_before));
+        count_before = count_after;
+        answered_before = board.answered;
+      end
+      quick_answers = 1'b0;
+      write_register(REG_SMP_TIMEOUT, 32'd3000);
+    endtask
+
     task run_resets();
       logic [31:0] value;
       int          edges;
@@ -1578,6 +1675,7 @@ module cardamom_tb;
         end
       end
       core_reset_under_opens();
+      core_reset_behind_requests();
       rewalk();
       stream_run = 1'b1;
       #20us;

@@ -11,10 +11,12 @@ module east_monitor (
   logic [15:0] beats [$];
   int          decisions;
   int          requests;
+  int          discovers;              // DISCOVER headers seen
 
   initial begin
     decisions = 0;
     requests = 0;
+    discovers = 0;
   end
 
   function void request_done();
@@ -46,6 +48,8 @@ module east_monitor (
       beats.push_back(data);
       if (beats[0][15])
         board.last_smp_beat = $realtime;
+      if (beats.size() == 1 && data[15] && data[10])
+        discovers++;
       if (last) begin
         if (!beats[0][15]) begin
           if (beats.size() != 1)

@@ -20,7 +20,12 @@ module spi_master (
   int          request_count;
   int          request_quiet;
   int          request_stop;
+  bit          request_park;
   logic [79:0] received;
+
+  // a frame stopped with sck low before its last rising edge
+  bit          parked;
+  bit          resume;
 
   initial begin
     sck = 1'b0;
@@ -38,7 +43,10 @@ module spi_master (
     request_count = 0;
     request_quiet = 0;
     request_stop = -1;
+    request_park = 1'b0;
     received = '0;
+    parked = 1'b0;
+    resume = 1'b0;
   end
 
   // Mode 0 at 10 MHz: the chip samples on the rising edge and the master changes data on the falling edge.
@@ -51,6 +59,12 @@ module spi_master (
         break;
       mosi = request_bits[request_count - 1 - b];
       #50ns;
+      if (request_park && b == request_count - 1) begin
+        parked = 1'b1;
+        wait (resume);
+        parked = 1'b0;
+        resume = 1'b0;
+      end
       sck = 1'b1;
       last_edge = $realtime;
       received = {received[78:0], miso};
@@ -72,7 +86,7 @@ module spi_master (
   end
 
   task automatic frame(input logic [79:0] bits, input int count, input int quiet, input int stop,
-                       output logic [79:0] in_bits);
+                       output logic [79:0] in_bits, input bit park = 1'b0);
     int ticket;
     ticket = next_ticket;
     next_ticket++;
@@ -81,6 +95,7 @@ module spi_master (
     request_count = count;
     request_quiet = quiet;
     request_stop = stop;
+    request_park = park;
     done = 1'b0;
     request = 1'b1;
     wait (done);
@@ -91,6 +106,12 @@ module spi_master (
   task automatic write_register(input logic [6:0] address, input logic [31:0] value);
     logic [79:0] ignored;
     frame({40'd0, 1'b0, address, value}, 40, 40, -1, ignored);
+  endtask
+
+  // The final rising edge waits for resume, so the bench can place the write against east traffic.
+  task automatic write_register_parked(input logic [6:0] address, input logic [31:0] value);
+    logic [79:0] ignored;
+    frame({40'd0, 1'b0, address, value}, 40, 40, -1, ignored, 1'b1);
   endtask
 
   task automatic read_register(input logic [6:0] address, output logic [31:0] value);
