@@ -308,6 +308,8 @@ proc repair_round {round mode} {
 
   # Legalization of changed cells: cells that the repair left alone are locked, so that detailed
   # placement moves only new and resized cells.
+  array set repair_location {}
+  foreach inst [$block getInsts] { set repair_location([$inst getName]) [$inst getLocation] }
   set changed {}
   set locked {}
   foreach inst [$block getInsts] {
@@ -322,6 +324,20 @@ proc repair_round {round mode} {
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
   check_placement -verbose
+
+  # Long legalization moves, for the run record (run r28: hold buffers at SRAM pins inside the
+  # column went 170 um to the nearest free row)
+  foreach inst $changed {
+    set name [$inst getName]
+    if {![info exists repair_location($name)]} continue
+    lassign $repair_location($name) x0 y0
+    lassign [$inst getLocation] x1 y1
+    set move [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+    if {$move > 20} {
+      utl::info FLW 969 [format "round %d: %s (%s) moved %.0f um to (%.0f, %.0f)" $round $name \
+        [[$inst getMaster] getName] $move [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]
+    }
+  }
   utl::info FLW 970 "round $round: routed repair changed [llength $changed] cells"
 
   # Reroute of changed nets. Resized cells count as moved, since their pins lie elsewhere in the
@@ -369,7 +385,12 @@ proc repair_round {round mode} {
     }
   }
   utl::info FLW 971 "round $round: $rerouted nets routed again"
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
+
+  # The incremental route counts the nets that it routes and not the wires around them (run r28's
+  # second round: 1.7% of the capacity in use and one overflow on Metal2), so its overflow says
+  # little, and with GRT-0116 as an error that ECO stopped. The detailed router, which sees every
+  # wire, decides. In incremental mode no congestion report is written, so the log keeps the table.
+  global_route -end_incremental -allow_congestion -verbose
 
   # Detours: guides of the nets routed again against their pins' bounding box
   set detours 0
