@@ -7,7 +7,7 @@ Cases F1 to F4 come from a review of the compact derivative's floorplan (Cardamo
 
 Cases M1 to M4 were found by the two Murphi models, and the interface note and the RTL took their fixes. Each is shown by a counterexample run that turns the fix off and must make rumur report an error. Cases B1 to B3 are faults that the testbench found in the RTL, which were then fixed.
 
-Cases B4 to B10 are faults found in the RTL, the own checks and the sign-off configuration of releases 1.1 and 2.0 after their release. Each bench case of B4 to B7 fails on the RTL before its fix. Cases S1 to S8 come from a review of those fixes, the synchronous core and link resets above all, by a reviewer who had no part in them and read only the requirements, the specification and the interface note. S1 and S2 are faults of the walk that the fixes did not make, and the RTL does not mend them yet.
+Cases B4 to B11 are faults found in the RTL, the own checks and the sign-off configuration of releases 1.1 and 2.0 after their release. Each bench case of B4 to B7 fails on the RTL before its fix. Cases S1 to S8 come from a review of those fixes, the synchronous core and link resets above all, by a reviewer who had no part in them and read only the requirements, the specification and the interface note. S1 and S2 are faults of the walk that the fixes did not make, and the RTL does not mend them yet.
 
 The last column names what covers each row now:
 
@@ -251,6 +251,11 @@ A part that needs a stage or script that has not run yet says "not yet run".
      - serious
      - The core clock's registers take both resets synchronously, and only the chip reset uses the clear pins.
      - bench: resets run; the clears' paths on run r28's routed database before its ECO, on sign-off's extraction (own session): setup +0.641 ns at the slow corner, hold +0.190 ns at the fast corner. Sign-off of a routed ECO: not yet run.
+   * - B11
+     - A core reset taken as the east bus ended an SMP request cleared the decisions queued behind that request unsent, but ``LOOKUP_COUNT`` had counted each decision as it left the merge stage (145 counted against 143 sent in one trial). A decision in the merge register or the beat register when the clear started was lost in the same way.
+     - moderate
+     - A decision is counted in the core cycle in which the east output registers take its beat.
+     - bench: resets run, 12 core resets set at steps after a DISCOVER header with OPENs at the full rate, each comparing ``LOOKUP_COUNT`` with the decisions sent (10 of 12 failed before the fix)
    * - S1
      - A link reset during a walk's clearing pass leaves every phy unattached, so the walk finds no attached expander, completes with an empty list, and its sweep deletes every route and hash entry. OPENs to every drive behind an expander then go subtractive or reject until the walk that the resent phy events start has finished.
      - serious

@@ -219,6 +219,25 @@ proc drive_buffers {round} {
   return $done
 }
 
+# The incremental routes of the repair and of the antenna repair count only the nets that they
+# route, and guides that they leave over capacity are marked congested, on which the detailed router
+# stops with DRT-0352 (the first antenna round of a trial on run r28's routed database). The
+# detailed router sees every wire and decides, so the marks are taken off and counted first.
+proc clear_congested_guides {stage} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+      if {![$guide isCongested]} continue
+      set box [$guide getBox]
+      odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] \
+        [odb::new_Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 0
+      odb::dbGuide_destroy $guide
+      incr count
+    }
+  }
+  utl::info FLW 968 "$stage: $count guides marked congested by the incremental route"
+}
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
@@ -441,6 +460,7 @@ proc repair_round {round mode} {
   }
   utl::info FLW 977 "round $round: old guides added beside the new ones on $kept_nets nets"
 
+  clear_congested_guides "round $round"
   detailed_route {*}$::route_args
 }
 
@@ -461,6 +481,7 @@ proc antenna_rounds {} {
     utl::info FLW 986 "antenna round $round: $count nets over the ratio"
     if {$count == 0} break
     repair_antennas
+    clear_congested_guides "antenna round $round"
     detailed_route {*}$::route_args
   }
 }
