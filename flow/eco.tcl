@@ -470,7 +470,13 @@ for {set round 0} {$round < $::env(ECO_REPAIR_ROUNDS)} {incr round} {
 }
 
 # ANTENNAS
-# Each round of diodes reroutes only the nets that received one.
+# Each round of diodes reroutes only the nets that received one. The antenna repair puts its diodes
+# beside pin-dense gates without the padding's free site, and in run r29 the sizing round's placement
+# check then stopped on 16 such gates, so the padding, which serves the repair rounds' legalization,
+# is taken off first.
+if {[info exists pin_dense]} {
+  set_placement_padding -masters $pin_dense -left 0 -right 0
+}
 
 # repair_antennas returns true with no violation found, so the count of the checker decides (run r15
 # ran eight empty detailed routes on the return value).
