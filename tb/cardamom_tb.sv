@@ -813,6 +813,18 @@ module cardamom_tb;
       end
     endtask
 
+    // Checks turn optional just before the frame's 40th rising edge ends the core reset
+    task clear_core_reset();
+      fork
+        begin
+          #(50.0 + 39 * 100.0 - 10.0);
+          board.level_now = LEVEL_OPTIONAL;
+        end
+      join_none
+      spi.write_register(REG_CONTROL, 0);
+      clear_slots(spi.last_edge, smp_timeout);
+    endtask
+
     task wait_west_ready();
       logic [31:0] status;
       for (int poll = 0; poll < 50; poll++) begin
@@ -1537,14 +1549,7 @@ module cardamom_tb;
         hold_answers = 1'b1;
         #((30 + $urandom % 171) * period_ns);
         wait_urgent_sent();
-        fork
-          begin
-            #(50.0 + 39 * 100.0 - 10.0);
-            board.level_now = LEVEL_OPTIONAL;
-          end
-        join_none
-        spi.write_register(REG_CONTROL, 0);
-        clear_slots(spi.last_edge, smp_timeout);
+        clear_core_reset();
         held_answers.delete();
         hold_answers = 1'b0;
         wait_west_ready();
@@ -1882,14 +1887,7 @@ module cardamom_tb;
         board.fail($sformatf("BIST ends with STATUS %h", value));
       expect_register(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h10, "IRQ_STATUS after BIST");
       expect_register(REG_STATUS, 32'hFFFF_FFFE, 32'h028, "STATUS after BIST with the core held in reset");
-      fork
-        begin
-          #(50.0 + 39 * 100.0 - 10.0);
-          board.level_now = LEVEL_OPTIONAL;
-        end
-      join_none
-      spi.write_register(REG_CONTROL, 0);
-      clear_slots(spi.last_edge, smp_timeout);
+      clear_core_reset();
       wait_west_ready();
       board.walk_commit();
       predict_walk();
