@@ -765,15 +765,7 @@ module cardamom_tb;
       end
       if (lost_events)
         lost_phy_events();
-      fork
-        begin
-          #(50.0 + 39 * 100.0 - 10.0);
-          board.level_now = LEVEL_OPTIONAL;
-        end
-      join_none
-      spi.write_register(REG_CONTROL, 0);
-      if (core)
-        clear_slots(spi.last_edge, smp_timeout);
+      clear_resets(core);
       note("CONTROL resets cleared");
       wait_west_ready();
       note("west_ready");
@@ -813,8 +805,8 @@ module cardamom_tb;
       end
     endtask
 
-    // Checks turn optional just before the frame's 40th rising edge ends the core reset
-    task clear_core_reset();
+    // Checks turn optional just before the frame's 40th rising edge ends the resets
+    task clear_resets(bit core);
       fork
         begin
           #(50.0 + 39 * 100.0 - 10.0);
@@ -822,7 +814,8 @@ module cardamom_tb;
         end
       join_none
       spi.write_register(REG_CONTROL, 0);
-      clear_slots(spi.last_edge, smp_timeout);
+      if (core)
+        clear_slots(spi.last_edge, smp_timeout);
     endtask
 
     task wait_west_ready();
@@ -1549,7 +1542,7 @@ module cardamom_tb;
         hold_answers = 1'b1;
         #((30 + $urandom % 171) * period_ns);
         wait_urgent_sent();
-        clear_core_reset();
+        clear_resets(1'b1);
         held_answers.delete();
         hold_answers = 1'b0;
         wait_west_ready();
@@ -1887,7 +1880,7 @@ module cardamom_tb;
         board.fail($sformatf("BIST ends with STATUS %h", value));
       expect_register(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h10, "IRQ_STATUS after BIST");
       expect_register(REG_STATUS, 32'hFFFF_FFFE, 32'h028, "STATUS after BIST with the core held in reset");
-      clear_core_reset();
+      clear_resets(1'b1);
       wait_west_ready();
       board.walk_commit();
       predict_walk();
