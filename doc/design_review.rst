@@ -250,7 +250,7 @@ A part that needs a stage or script that has not run yet says "not yet run".
      - The register-bit resets were asserted through clear pins, and in the same core cycle the cleared registers fed registers that the reset leaves alone (dispatch's valids, the east output registers, the register file). OpenSTA times no path through a clear pin as installed, so nothing bounded them. A late settle would give one OPEN a second decision.
      - serious
      - The core clock's registers take both resets synchronously, and only the chip reset uses the clear pins.
-     - bench: resets run; the clears' paths on run r28's routed database before its ECO, on sign-off's extraction (own session): setup +0.641 ns at the slow corner, hold +0.190 ns at the fast corner. Sign-off of a routed ECO: not yet run.
+     - bench: resets run; sign-off's slack check on run r29's routed ECO, which times these paths with all others (setup +0.121 ns, hold +0.021 ns over every path); the clears' own paths there, in our own session on sign-off's extraction: setup +0.655 ns at the slow corner, hold +0.185 ns at the fast corner
    * - B11
      - A core reset taken as the east bus ended an SMP request cleared the decisions queued behind that request unsent, but ``LOOKUP_COUNT`` had counted each decision as it left the merge stage (145 counted against 143 sent in one trial). A decision in the merge register or the beat register when the clear started was lost in the same way.
      - moderate

@@ -3,7 +3,7 @@ Cardamom-ERT hand-off
 
 Cardamom-ERT is the route-table engine of a SAS drive-shelf expander, one flat chip in IHP SG13G2 with a 67-pad ring in a 68-lead QFN. It answers every OPEN from the link-layer device on the west bus with a one-beat decision on the east bus, and keeps its route tables by walking the attached expanders with SMP requests. These notes are for the teams that take the chip on: packaging, board design and test. The behaviour at the pins is specified in Cardamom-ERT interface, and the design in Cardamom-ERT specification. We do not repeat either here.
 
-**The design is not signed off.** These notes go with release 1.1, the layout of run r16 (``make signoff`` of commit b9b0a50, recorded in ``runs/r16.rst``). Every measured figure in these notes is in the table under Figures of run r16. Release 2.0, the derivative ``cardamom_compact`` on a narrower die, has notes of its own (Cardamom-ERT compact hand-off). The RTL at commits after 6c79c1b is mended (Cardamom-ERT design review, rows B4 to B10) and has no released layout yet. The layout that these notes describe is of the RTL before the mends and has the faults of rows B4 to B7 and B10.
+**The design is not signed off.** These notes go with release 1.2, the layout of run r29 (``make signoff`` of commit 1a9cca7, with its routed ECO, GDS, sign-off and own checks at commit d8162e1, recorded in ``runs/r29.rst``). It carries the mended RTL (Cardamom-ERT design review, rows B4 to B11). Every measured figure in these notes is in the table under Figures of run r29. Release 2.0, the derivative ``cardamom_compact`` on a narrower die, has notes of its own (Cardamom-ERT compact hand-off) and is a layout of the RTL before the mends.
 
 What is delivered
 -----------------
@@ -32,7 +32,7 @@ Rebuilding from a clean checkout
 
 The tools are those listed in the README. Three make targets rebuild everything:
 
-#. ``make signoff THREADS=8`` runs the flow to the routed database, the routed ECO on its extracted parasitics (flow variant ``eco``), finishes the GDS (``make gds-final FLOW_VARIANT=eco``), runs ``signoff run signoff/cardamom.toml`` and then the project's own checks into ``build/own_checks.log``. It took 2 hours 48 minutes on eight threads in run r16.
+#. ``make signoff THREADS=8`` runs the flow to the routed database, the routed ECO on its extracted parasitics (flow variant ``eco``), finishes the GDS (``make gds-final FLOW_VARIANT=eco``), runs ``signoff run signoff/cardamom.toml`` and then the project's own checks into ``build/own_checks.log``. It took about 3 hours on eight threads in run r29, counted without the two ECO runs that were stopped for fixes to the ECO script.
 #. ``make views`` writes the hand-off views into ``build/views`` from that run: the final database, sign-off's netlist, extraction and report, and the GDS. It stops when an input is missing, when sign-off's report records a different checksum for the database, the GDS or an SDC than the files now have, and when its netlists differ from the ones that sign-off wrote. ``make views-commit`` copies the committed part into ``views/``.
 #. ``make board-timing-doc BOARD_TIMING_RUN=rNN`` writes the board timing tables from sign-off's flat netlist and extraction.
 
@@ -41,7 +41,7 @@ The Liberty models are written one corner per session with only that corner's Li
 Sign-off verdict
 ----------------
 
-Run r16 ended ``SIGNOFF OPEN``: 27 checks pass, among them setup and hold in both modes at every corner; DRC, LVS, antenna and the electrical limits are clean and the detailed route ends with no violation. The one open check, routing, fails only on the item of the 'tool:' row below. Only ``SIGNOFF PASS`` is a sign-off. ``make signoff`` itself exits non-zero, because sign-off is not ``PASS`` and one own check (utilization) misses. The open items of ``signoff/pending`` are:
+Run r29 ended ``SIGNOFF OPEN``: 27 checks pass, among them setup and hold in both modes at every corner; DRC, LVS, antenna and the electrical limits are clean and the detailed route ends with no violation. The one open check, routing, fails only on the item of the 'tool:' row below. Only ``SIGNOFF PASS`` is a sign-off. ``make signoff`` itself exits non-zero, because sign-off is not ``PASS`` and one own check (utilization) misses. The open items of ``signoff/pending`` are:
 
 ================================ ==========================================================================================
 Key                              What is open and why
@@ -102,30 +102,30 @@ BIST runs March C- over all nine SRAMs while the core is held in reset (Cardamom
 
 SPI frames are mode 0, most significant bit first, with a command byte (bit 7 set for a read) and 32 data bits. A read frame has 8 dummy clocks before its data (Cardamom-ERT interface, section Registers).
 
-Figures of run r16
+Figures of run r29
 ------------------
 
 ================================================ ====================== ==================================================
-Figure                                           Specification          Run r16
+Figure                                           Specification          Run r29
 ================================================ ====================== ==================================================
 Lookup rate, sustained run                       5.0 link cycles        5.000
-Latency, pad to pad (RTL figure)                 13 core cycles         12.04, 102.45 ns (11.17)
-Setup, slow corner, extracted                    0 ns                   +0.074 ns (typical +3.22 ns)
-Recovery, slow corner, extracted                 0 ns                   +1.92 ns
-Hold, both modes, every corner                   0 ns                   +0.017 ns
+Latency, pad to pad (RTL figure)                 13 core cycles         12.02, 102.31 ns (11.17)
+Setup, slow corner, extracted                    0 ns                   +0.121 ns (typical +3.21 ns)
+Recovery, slow corner, extracted                 0 ns                   +2.87 ns
+Hold, both modes, every corner                   0 ns                   +0.021 ns
 Pins over the slew and capacitance limits        none                   none at any corner                 
-Clock pins over 150 ps, typical                  none                   0 (worst 129 ps)
+Clock pins over 150 ps, typical                  none                   0 (worst 113 ps)
 Router violations                                none                   0
 DRC                                              clean                  clean
 LVS                                              clean                  clean
 Antenna                                          clean                  clean
 Global-route overflow                            none                   0
-Utilization of the free core area                54%                    51.53%
-Core clock insertion delay                       3.5 ns                 3.357 ns
-Power in the sustained run                       (not bounded)          65.1 mW
-Static IR drop, VDD and VSS                      3% per rail            0.073% and 0.072%
-Grid and pad current density                     technology LEF limit   0.213 of the limit
-Scan chain lengths (chains 0 to 3)               within 2%              1687, 1686, 1687, 1684
+Utilization of the free core area                54%                    51.72%
+Core clock insertion delay                       3.5 ns                 3.171 ns
+Power in the sustained run                       (not bounded)          65.55 mW
+Static IR drop, VDD and VSS                      3% per rail            0.070% and 0.120%
+Grid and pad current density                     technology LEF limit   0.141 of the limit
+Scan chain lengths (chains 0 to 3)               within 2%              1696, 1694, 1696, 1694
 ================================================ ====================== ==================================================
 
 The IR drop is sign-off's static analysis at the power of the sustained run, fed from the pads. The current density is ``check-current`` on sign-off's current files. ``make views`` writes the same figures of the release run into ``build/views/summary.txt``.
@@ -133,7 +133,7 @@ The IR drop is sign-off's static analysis at the power of the sustained run, fed
 Known limits
 ------------
 
-- Setup at the slow corner is met by 0.074 ns and hold at the fast corner by 0.017 ns, on sign-off's extraction with its OCV and uncertainty; there is little margin beyond them.
+- Setup at the slow corner is met by 0.121 ns and hold at the fast corner by 0.021 ns, on sign-off's extraction with its OCV and uncertainty; there is little margin beyond them.
 - The Liberty models have no timing arcs for the east bus (``east_clk``, ``east_data``, ``east_valid``, ``east_last``). OpenSTA's model writer makes clock-to-output arcs only from clocks defined on a port, and the east bus is launched by ``dec_clk_q``, defined on a buffer inside the chip. Board timing of the east bus is therefore taken from the board timing tables only.
 - The LEF abstract has pins on the bond pads of the signal pads only. The supply pads are not ports of the layout, and their positions are in the pad map.
 - No scan DEF or STIL file is written, and simultaneous switching on the east row's IOVss placement was not analysed.
@@ -141,7 +141,7 @@ Known limits
 Later changes: the routed ECO
 -----------------------------
 
-The routed ECO is a stage of ``make signoff``. ``flow/eco.tcl`` reads the routed database of the base variant, extracts parasitics and reads them at each corner with sign-off's corner capacitance, sizes drivers over their slew and capacitance limits and the cells of failing setup paths on that extraction, puts a buffer beside each driver of no larger size whose stage on a path within 0.1 ns of failing takes over 0.5 ns, then buffers what sizing could not mend, repairs hold, and repairs the clock pin slew behind the link clock's delay cells. It legalizes only new and resized cells while the rest are locked, removes the wires of every net whose pins changed or moved, and routes them again with an incremental global route, the route stage's guides of the nets their pins were on, and the detailed router, which keeps every other wire in its first passes. A second repair round does the same on the new extraction, antenna rounds follow until the checker counts none (at most six), and then a sizing round and antenna rounds again. The result is the detailed route of the flow variant ``eco``, whose fill, report and GDS stages are ORFS's own. In run r16 it routed 304, 2 and 11 nets again and took 61 minutes.
+The routed ECO is a stage of ``make signoff``. ``flow/eco.tcl`` reads the routed database of the base variant, extracts parasitics and reads them at each corner with sign-off's corner capacitance, sizes drivers over their slew and capacitance limits and the cells of failing setup paths on that extraction, puts a buffer beside each driver of no larger size whose stage on a path within 0.1 ns of failing takes over 0.5 ns, then buffers what sizing could not mend, repairs hold, and repairs the clock pin slew behind the link clock's delay cells. It legalizes only new and resized cells while the rest are locked, removes the wires of every net whose pins changed or moved, and routes them again with an incremental global route, the route stage's guides of the nets their pins were on, and the detailed router, which keeps every other wire in its first passes. A second repair round does the same on the new extraction, antenna rounds follow until the checker counts none (at most six), and then a sizing round and antenna rounds again. Before each detailed route the congested marks that the incremental routes leave on guides are taken off, since the detailed router refuses them and judges every wire itself, and the pin-dense padding is taken off before the antenna rounds, whose diodes are placed without it. The result is the detailed route of the flow variant ``eco``, whose fill, report and GDS stages are ORFS's own. In run r29 it routed 293, 14 and 12 nets again in its repair rounds and took 49 minutes.
 
 A later change is made the same way on the released database, so that make still rebuilds the released layout:
 

@@ -303,7 +303,7 @@ Channels
 
   The plan had 60 um hash channels, 46 um route-store channels and a 60 um clock band. Every wire that leaves a hash channel toward the west strip turns out of it at its west mouth, about 320 nets for each hash channel in run r09, where Metal3 and Metal5 offer about 350 horizontal tracks across 80 um after the routing reserves. Run r09 overflowed there and its detailed route left 518 violations at the upper mouth. With the fixed outline, a global route with the planned channels overflowed 790 times and one with 84 um hash channels, 40 um route-store channels and a 24 um band 506 times (placement trials before run r10, same netlist); the column keeps its height. With the read selects split, the upper route-store channel overflowed at both mouths, and widening it from 40 to 64 um took the overflow from 1,124 to 476 (trials of run r11).
 
-  Global placement holds each hash channel to 45% and the 90 um of strip beside its west mouth to 40%, and every legalization keeps a free site beside each four- or five-pin gate. The mended RTL sends about a third more nets through the upper channel's west mouth than the RTL before it (308 to 310 against 227 after the tree in runs r25, r27 and r28, against the earlier RTL's build in run r25's record). With the hold alone (run r26) the markers moved beside the held box, and with the padding alone (run r27) they stayed at the mouth, 344 to 359 of them after six to eight passes. With both, the mouth keeps about 0.30 of its area in cells against 0.53, and run r28 routed clean at its ninth pass.
+  Global placement holds each hash channel to 45% and the 90 um of strip beside its west mouth to 40%, and every legalization keeps a free site beside each four- or five-pin gate, up to the routed ECO's antenna rounds, whose diodes are placed without it. The mended RTL sends about a third more nets through the upper channel's west mouth than the RTL before it (308 to 310 against 227 after the tree in runs r25, r27 and r28, against the earlier RTL's build in run r25's record). With the hold alone (run r26) the markers moved beside the held box, and with the padding alone (run r27) they stayed at the mouth, 344 to 359 of them after six to eight passes. With both, the mouth keeps about 0.30 of its area in cells against 0.53, and runs r28 and r29 routed clean at passes 9 and 10 of their detailed routes (counted from 0).
 
 Column height
   Macros 8 x 191.34 + 118.78 = 1649.5 um, halos 9 x 20 = 180 um, channels 2 x 84 + 40 + 64 = 272 um, together 2101.5 um. The 24 um clock band below the column brings the stack to 2125.5 um and leaves 54.5 um at the north end of the 2180 um core for the expander list's pin band.

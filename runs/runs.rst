@@ -34,6 +34,7 @@ r25   5b9f2e4                      routed ECO      -1.26    -6.89               
 r26   24d6637                      detailed route  -1.72    -80.1               0          359
 r27   ca25296                      detailed route  -0.001   -0.0                0          344
 r28   b246891                      routed ECO      -1.09    -9.87     +0.01     0          0           51.7%  38,209 / 0.794 mm2
+r29   1a9cca7, d8162e1             finished GDS    +0.12    0         +0.02     0          0           51.7%  38,139 / 0.795 mm2
 ===== ============================ =============== ======== ========= ========= ========== =========== ====== ======================
 
 Notes on the columns:
@@ -53,3 +54,4 @@ Notes on the columns:
 - r25 is the first run of the mended RTL, on release 1.1's outline, and was stopped in its routed ECO's first route to land (``runs/r25.rst``). Its slacks are the flow's own final report after the detailed route, before the ECO (the ECO's extraction read -2.02 ns), its markers the detailed route's after its 11th pass, and its utilization and cells ``check-utilization`` on that routed database.
 - r26 held the hash channels' west mouths in global placement and was stopped at its detailed route's sixth pass (``runs/r26.rst``). Its slacks are the flow's own after the global route's repair (start and end point TNS), its markers the sixth pass's.
 - r27 added the pin-dense padding and 30 route passes without r26's hold, and was stopped at its detailed route's ninth pass (``runs/r27.rst``); r28 has both, and its detailed route ended with no marker (``runs/r28.rst``); its routed ECO stopped in its second round on a global-route overflow. r27's slack is the flow's own after the global route's repair; r28's slacks are the ECO's extraction after its first round, and the markers of both the detailed route's last pass. r28's utilization and cells are ``check-utilization`` on its routed database (51.66%).
+- r29 is the mended RTL with the ``LOOKUP_COUNT`` mend from a clean checkout (``runs/r29.rst``): commit 1a9cca7 to the routed database and d8162e1 for the ECO, which was started again twice after fixes to it. Its figures are sign-off's, extracted (hold +0.021 ns at the fast corner in both modes), its markers the detailed route's and every ECO route's at the end, and its utilization ``check-utilization`` on the final database (51.72%), with sign-off's placed cells and cell area.
