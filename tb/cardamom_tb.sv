@@ -1192,6 +1192,7 @@ module cardamom_tb;
       probe_devices();
       check_counters();
       expander_list_full();
+      route_table_full();
     endtask
 
     // Two attached expanders and 257 behind them. Those behind report one phy with nothing attached, so
@@ -1269,6 +1270,139 @@ module cardamom_tb;
         read_table(TABLE_ROUTE + 4 * w, last + 1, word);
         if (word[60])
           board.fail($sformatf("route table of port %0d index %0d reads %h beyond the last recorded expander", w, last + 1, word));
+      end
+      probe_devices();
+    endtask
+
+    // Wide port 0 reaches 262 devices through two expanders, six more than its route table holds. The
+    // second expander sits on phy 4 of the first, which has 200 drives, so it is recorded before the
+    // table can fill and the six refused are always drives. Which six follows the order of the answers.
+    task route_table_full();
+      logic [31:0]  count;
+      logic [31:0]  refused;
+      logic [63:0]  word;
+      logic [63:0]  last_word;
+      logic [63:0]  behind [$];
+      logic [59:0]  read_addresses [$];
+      logic [60:0]  devices [$];
+      bit           complete;
+      bit           recorded;
+      int           hash_refused;
+      int           code;
+      int           at_port;
+      int           indexes [6];
+      expander_node hub;
+      expander_node leaf;
+      note("262 devices behind wide port 0, six beyond the 256 route indexes of its table");
+      clear_behaviour();
+      topo.list_full_choice.delete();
+      topo.route_full_choice.delete();
+
+      // empty route table at port 0, and the second expander back on port 1
+      walk_baseline(count);
+      for (int p = 0; p < 4; p++)
+        set_phy(p, 1'b0, DEVICE_NONE, '0);
+      for (int p = 4; p < 8; p++)
+        set_phy(p, 1'b1, DEVICE_EXPANDER, second.address);
+      wait_urgent_sent();
+      predict_walk();
+      walk_count_exact = 1'b1;
+      wait_walk(count, 600);
+      if (tables.route[0].highest() >= 0)
+        board.fail("model keeps route entries at port 0 with nothing attached");
+
+      // topology behind port 0
+      hub = add_expander(4 + 1 + 200, 4);
+      leaf = add_expander(1 + 61, 0);
+      leaf.connect(0, DEVICE_EXPANDER, hub.address);
+      add_drives(leaf, 1, 61);
+      hub.connect(4, DEVICE_EXPANDER, leaf.address);
+      add_drives(hub, 5, 200);
+      behind.push_back(leaf.address);
+      for (int p = 5; p < hub.phy_count; p++)
+        behind.push_back(hub.attached[p]);
+      for (int p = 1; p < leaf.phy_count; p++)
+        behind.push_back(leaf.attached[p]);
+
+      // walk
+      read_register(REG_REFUSED_COUNT, refused);
+      hash_refused = tables.hash.refused;
+      walk_baseline(count);
+      for (int p = 0; p < 4; p++)
+        set_phy(p, 1'b1, DEVICE_EXPANDER, hub.address);
+      wait_urgent_sent();
+      collect_walk(devices, complete);
+      at_port = 0;
+      foreach (devices[i])
+        if (!devices[i][60])
+          at_port++;
+      if (topo.route_refused != 6 || at_port != 256)
+        board.fail($sformatf("model refuses %0d devices for a full route table and records %0d at port 0, expected 6 and 256",
+                             topo.route_refused, at_port));
+      walk_complete_expected = 1'b1;
+      walk_count_exact = 1'b1;
+      wait_walk(count, 2500);
+      expect_register(REG_REFUSED_COUNT, 32'hFFFF_FFFF, refused + 32'(tables.hash.refused - hash_refused) + 32'd6,
+                      "REFUSED_COUNT after six devices found the route table full");
+      expect_register(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h09, "IRQ_STATUS after six devices found the route table full");
+      check_irq_pin("route table full");
+
+      // The OPENs first accept a table hit at port 0 or none for every device, to find the six.
+      foreach (behind[i]) begin
+        board.table_new[behind[i][59:0]] = 0;
+        board.uncertain[behind[i][59:0]] = 1'b1;
+      end
+      board.walk_commit();
+      foreach (behind[i]) begin
+        while (west.open_backlog() > 2)
+          @(posedge west_clk);
+        send_open(behind[i], int'($urandom % PHYS));
+      end
+      drain();
+      foreach (behind[i]) begin
+        board.uncertain.delete(behind[i][59:0]);
+        code = board.last_code.exists(behind[i]) ? board.last_code[behind[i]] : -1;
+        if (code != RESULT_TABLE * 32)
+          topo.route_full_choice[behind[i]] = 1'b1;
+      end
+      if (topo.route_full_choice.size() != 6)
+        board.fail($sformatf("%0d of 262 devices behind port 0 get no table hit, expected 6", topo.route_full_choice.size()));
+      if (topo.route_full_choice.exists(leaf.address))
+        board.fail("the expander behind port 0 found the route table full");
+
+      // model with the chip's six
+      collect_walk(devices, complete);
+      topo.route_full_choice.delete();
+      if (topo.route_refused != 6)
+        board.fail($sformatf("model refuses %0d devices with the chip's choice, expected 6", topo.route_refused));
+      tables.apply_walk(devices, complete);
+      board.walk_settle(tables.hash);
+      board.walk_commit();
+
+      // Every index is taken by a device of this walk. Only both ends are read, since a whole table
+      // takes about 3.6 ms of SPI frames.
+      indexes = '{0, 1, 2, 253, 254, 255};
+      foreach (indexes[k]) begin
+        read_table(TABLE_ROUTE, indexes[k], word);
+        if (k == 5)
+          last_word = word;
+        recorded = 1'b0;
+        foreach (devices[i])
+          if (devices[i] == {1'b0, word[59:0]})
+            recorded = 1'b1;
+        foreach (read_addresses[j])
+          if (read_addresses[j] == word[59:0])
+            recorded = 1'b0;
+        read_addresses.push_back(word[59:0]);
+        if (!word[60] || !word[62] || word[61] || word[63] || !recorded ||
+            !tables.route[0].valid[indexes[k]] || tables.route[0].position(word[59:0]) < 0)
+          board.fail($sformatf("route table of port 0 index %0d reads %h, expected a device recorded in this walk",
+                               indexes[k], word));
+      end
+      for (int p = 1; p < 4; p++) begin
+        read_table(TABLE_ROUTE + p, 255, word);
+        if (word != last_word)
+          board.fail($sformatf("phy %0d route index 255 reads %h, phy 0 reads %h", p, word, last_word));
       end
       probe_devices();
     endtask

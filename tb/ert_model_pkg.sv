@@ -305,6 +305,8 @@ package ert_model_pkg;
     int           reached [logic [63:0]];  // wide port of each expander walked
     int           list_refused;            // expanders that found the expander list full
     bit           list_full_choice [logic [63:0]];    // expanders that the chip left out of a full list
+    int           route_refused;           // devices that found no free route index
+    bit           route_full_choice [logic [63:0]];   // devices that the chip left out of a full route table
 
     function expander_node find(logic [63:0] address);
       foreach (nodes[i])
@@ -352,6 +354,13 @@ package ert_model_pkg;
       return listed_count >= EXPANDER_LIST_SIZE;
     endfunction
 
+    // As with the list, the chip's choice decides once a case has read it back.
+    function bit finds_route_full(logic [63:0] device);
+      if (route_full_choice.size() > 0)
+        return route_full_choice.exists(device);
+      return 1'b0;
+    endfunction
+
     // Devices that a walk records, as {port, address bits 59:0}, and whether it completes. The
     // walk runs on copies of the route tables, because a device that finds no free index is not
     // recorded, and such an expander is not walked. Which devices find a table full follows the
@@ -369,6 +378,7 @@ package ert_model_pkg;
       devices.delete();
       complete = 1'b1;
       list_refused = 0;
+      route_refused = 0;
       for (int w = 0; w < 2; w++) begin
         trial[w] = new();
         trial[w].copy(route[w]);
@@ -420,8 +430,10 @@ package ert_model_pkg;
               list_refused++;
               continue;
             end
-            if (!trial[listed_port[position]].record(device[59:0]))
+            if (finds_route_full(device) || !trial[listed_port[position]].record(device[59:0])) begin
+              route_refused++;
               continue;
+            end
             known = 1'b0;
             foreach (devices[i])
               if (devices[i] == {1'(listed_port[position]), device[59:0]})
