@@ -1039,6 +1039,24 @@ module cardamom_tb;
       attach_drives();
     endtask
 
+    // The drives in keep and the first others of the rest move to the lowest phys from first on. The
+    // remaining drives leave with their phys, so that the next walks send fewer DISCOVERs.
+    function void thin_drives(expander_node node, int first, bit keep [logic [63:0]], int others,
+                              ref logic [63:0] removed[$]);
+      logic [63:0] kept [$];
+      for (int p = first; p < node.phy_count; p++)
+        if (keep.exists(node.attached[p]))
+          kept.push_back(node.attached[p]);
+        else if (others > 0) begin
+          kept.push_back(node.attached[p]);
+          others--;
+        end else
+          removed.push_back(node.attached[p]);
+      foreach (kept[i])
+        node.connect(first + i, DEVICE_END, kept[i]);
+      node.phy_count = first + kept.size();
+    endfunction
+
     function int spare_phy(expander_node node);
       for (int p = 4; p < node.phy_count; p++)
         if (node.device_type[p] == DEVICE_NONE && node.link_rate[p] == 0)
@@ -1291,6 +1309,9 @@ module cardamom_tb;
       int           code;
       int           at_port;
       int           indexes [6];
+      logic [63:0]  refused_six [$];
+      logic [63:0]  removed [$];
+      bit           six [logic [63:0]];
       expander_node hub;
       expander_node leaf;
       note("262 devices behind wide port 0, six beyond the 256 route indexes of its table");
@@ -1372,6 +1393,8 @@ module cardamom_tb;
 
       // model with the chip's six
       collect_walk(devices, complete);
+      foreach (topo.route_full_choice[device])
+        refused_six.push_back(device);
       topo.route_full_choice.delete();
       if (topo.route_refused != 6)
         board.fail($sformatf("model refuses %0d devices with the chip's choice, expected 6", topo.route_refused));
@@ -1405,6 +1428,56 @@ module cardamom_tb;
           board.fail($sformatf("phy %0d route index 255 reads %h, phy 0 reads %h", p, word, last_word));
       end
       probe_devices();
+
+      // Most drives leave. The next walk still finds every index taken by a stale entry and refuses
+      // the six again, and its sweep frees the indexes for the walk after it.
+      note("most drives behind port 0 leave, and the six refused devices are recorded by the walk after the sweep");
+      foreach (refused_six[i])
+        six[refused_six[i]] = 1'b1;
+      thin_drives(hub, 5, six, 8, removed);
+      thin_drives(leaf, 1, six, 8, removed);
+      read_register(REG_REFUSED_COUNT, refused);
+      hash_refused = tables.hash.refused;
+      full_walk(600);
+      if (topo.route_refused != 6)
+        board.fail($sformatf("model refuses %0d devices while stale entries hold the route table, expected 6",
+                             topo.route_refused));
+      expect_register(REG_REFUSED_COUNT, 32'hFFFF_FFFF, refused + 32'(tables.hash.refused - hash_refused) + 32'd6,
+                      "REFUSED_COUNT after the walk whose sweep frees the indexes");
+      expect_register(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h09, "IRQ_STATUS after the walk whose sweep frees the indexes");
+      probe_refused(refused_six, removed, 1'b0);
+
+      read_register(REG_REFUSED_COUNT, refused);
+      hash_refused = tables.hash.refused;
+      full_walk(600);
+      if (topo.route_refused != 0)
+        board.fail($sformatf("model refuses %0d devices after the sweep, expected none", topo.route_refused));
+      expect_register(REG_REFUSED_COUNT, 32'hFFFF_FFFF, refused + 32'(tables.hash.refused - hash_refused),
+                      "REFUSED_COUNT after the walk that records the six");
+      expect_register(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h08, "IRQ_STATUS after the walk that records the six");
+      probe_refused(refused_six, removed, 1'b1);
+    endtask
+
+    task probe_refused(logic [63:0] refused_six[$], logic [63:0] removed[$], bit recorded);
+      logic [63:0] targets [$];
+      int          code;
+      targets = {refused_six, removed};
+      foreach (targets[i]) begin
+        board.last_code.delete(targets[i]);
+        while (west.open_backlog() > 2)
+          @(posedge west_clk);
+        send_open(targets[i], int'($urandom % PHYS));
+      end
+      drain();
+      foreach (targets[i]) begin
+        code = board.last_code.exists(targets[i]) ? board.last_code[targets[i]] : -1;
+        if (i < refused_six.size() && recorded && code != RESULT_TABLE * 32)
+          board.fail($sformatf("refused device %h gets result %0d port %0d after the sweep freed indexes, expected a table hit at port 0",
+                               targets[i], code / 32, code % 32));
+        if ((i >= refused_six.size() || !recorded) && code / 32 == RESULT_TABLE)
+          board.fail($sformatf("%s device %h gets a table hit at port %0d", i < refused_six.size() ? "refused" : "removed",
+                               targets[i], code % 32));
+      end
     endtask
 
     // BROADCAST RESTARTS AND A CORE RESET BETWEEN WALKS
