@@ -162,7 +162,7 @@ Pad-to-pad latency                           12.04         not run       12.02
 
 r28's column is its routed database before the ECO, which sign-off judged with its own ``--out``.
 
-What was not run
-----------------
+Release bars and hand-off
+-------------------------
 
-``signoff run --release`` was not run on these results; with the release bars nothing may be open, so it would fail on the same ``top_layer`` item, as it did for release 1.1. The hand-off views and the board timing tables were built from this run (``make views-commit`` and ``make board-timing-doc BOARD_TIMING_RUN=r29`` in the same clone).
+``signoff run signoff/cardamom.toml -D variant=eco --release -j 8 --out build/signoff-release`` on the same results, in the same clone at commit d8162e1, ran from 08:34 to 08:58 and says ``SIGNOFF FAIL``: 28 checks pass, the record check among them (17 of 17 figures within 2% of the recorded ones), and routing fails on its ``top_layer`` item, since the release bars allow nothing open. The hand-off views and the board timing tables were built from this run (``make views-commit`` and ``make board-timing-doc BOARD_TIMING_RUN=r29`` in the same clone).
