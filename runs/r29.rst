@@ -63,7 +63,7 @@ Run r28's ECO had stopped in its second round with GRT-0116 and no congestion re
    Total          1499485         26057            1.74%             0 /  1 /  1
    [WARNING GRT-0115] Global routing finished with congestion.
 
-The second round's detailed route then came down from 9,587 markers to none at its 11th pass (60 minutes on six threads). The first antenna round then stopped with ``[ERROR DRT-0352] Input route guides are congested``, on guides that the antenna repair's incremental route had marked. Commit 090f365 takes such marks off before every detailed route of the ECO and logs their count (none were marked in r29). The trial also logged where legalization put the new cells: hold buffers at the expander list's pins inside the column went up to 170 um to the nearest free row. The ECO now logs every move over 20 um.
+The second round's detailed route then came down from 9,587 markers to none at pass 13, counted from 0 (60 minutes on six threads). The first antenna round then stopped with ``[ERROR DRT-0352] Input route guides are congested``, on guides that the antenna repair's incremental route had marked. Commit 090f365 takes such marks off before every detailed route of the ECO and logs their count (none were marked in r29). The trial also logged where legalization put the new cells: hold buffers at the expander list's pins inside the column went up to 170 um to the nearest free row. The ECO now logs every move over 20 um.
 
 Routed ECO
 ----------
